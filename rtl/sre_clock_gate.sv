@@ -1,0 +1,10 @@
+// Clock gate
+
+module sre_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+endmodule
