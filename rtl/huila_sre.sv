@@ -143,6 +143,7 @@ module huila_sre
     sre_event_port u_port (
       .clk(clk),
       .rst_n(rst_n_ports),
+      .scan_en(scan_en),
       .accept_en(accept_en),
       .ev_valid(ev_valid[p]),
       .ev_data(ev_data[p]),
@@ -409,6 +410,7 @@ module huila_sre
   sre_cfg u_cfg (
     .clk(clk),
     .rst_n(rst_n_cfg),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_data(cfg_data),
     .cfg_ready(cfg_ready),
