@@ -1,0 +1,970 @@
+Plan of huila-sre
+=================
+
+huila-sre is one flat block, ``huila_sre``, built in ASAP7 with one clock,
+``clk``, at 800 MHz and one synchronous active-low reset, ``rst_n``. About
+50,000 standard cells and 20 SRAM macros replay a compiled collective
+schedule. Counting events enter on four ports at the west edge and update
+the counters of ``NUM_BANKS`` counter banks. A counter that reaches its
+threshold fires, and the fire crosses the die to one of four issue lanes
+along the north edge. The lane walks a list of descriptors, rebinds each
+local address from a common base register file and sends the put at the
+north edge. The host loads the schedule and starts each iteration over the
+configuration stream at the south edge.
+
+You will find the ports, word formats, packets and the outcome wherever
+requests meet in the interface specification. They are not repeated here.
+``NUM_BANKS`` is 8, and every figure below is for 8 banks unless a section
+says otherwise.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 44 16 12
+
+   * - Unit
+     - Instances
+     - Contents
+     - Region
+     - Cells (estimate)
+   * - ``sre_event_port``
+     - 4
+     - Port register and skid register, registered ready
+     - Event spine, west end
+     - 600 with the crossbar
+   * - ``sre_event_xbar``
+     - 1
+     - Broadcast of each port's head to the banks, push per bank and port,
+       bad-bank counter
+     - Event spine
+     -
+   * - ``sre_bank``
+     - ``NUM_BANKS``
+     - Four event queues of depth 4, arbiter, update pipeline with
+       forwarding, clearing and restart sweeps, a fire queue of depth 4 per
+       lane, fire-pending set with lane tags, held set, drain, statistics
+     - Bank tile, with its event queues in the event spine
+     - 2,000, and 800 for the event queues
+   * - ``sre_fire_xbar``
+     - 1
+     - One round-robin arbiter with credits and one station register per
+       lane
+     - Fire spine, centre
+     - 1,500
+   * - ``sre_lane``
+     - 4
+     - Lane queue of depth 8, list walker, rebind adder, put register and
+       skid register
+     - Lane channel
+     - 2,000 each
+   * - ``sre_base_rf``
+     - 1
+     - 32 base registers of 64 bits, one write port, four read ports
+     - Base column
+     - 10,000
+   * - ``sre_cfg``
+     - 1
+     - Packet decoder, status return, request buses to banks and lanes
+     - South band
+     - 3,000
+   * - ``sre_mbist``
+     - 3
+     - March C- controllers: A for banks 0 to ``NUM_BANKS``/2-1, B for the
+       other banks, C for the descriptor SRAMs
+     - Event spine (A), south band (B), base column (C)
+     - 5,800 with the SRAM input muxes
+   * - SRAM wrappers
+     - 20
+     - ``sre_sram_tp128x64`` (live counters, ``fakeregfile_128x64``),
+       ``sre_sram_sp128x64`` (counter image, ``fakeram7_128x64``),
+       ``sre_sram_sp256x128`` (descriptors, ``fakeram_256x128``)
+     - Beside their macros
+     - In the line above
+   * - ``sre_clock_gate``, ``sre_reset_pipe``
+     - several
+     - ICG wrapper with its test enable on ``scan_en``, reset registers
+     - Each region, south band
+     - 500
+
+The estimates add up to about 52,000 cells, of which 11,000 to 15,000 are
+flip-flops. The outline below is taken at 50,000 cells and at both
+flip-flop counts. The first synthesis replaces every figure in this table.
+
+Each SRAM wrapper holds exactly one 2:1 mux level on each macro input,
+selected by ``mbist_mode``, and nothing on read data. Functional and
+configuration accesses are merged ahead of that mux.
+
+Pipeline
+--------
+
+Every port is registered inside the block, and no path runs
+combinationally from an input port to an output port. An event that meets
+an idle engine passes the registers below, one edge each, so its first put
+is valid at edge 7 against the bound of 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 20 32
+
+   * - Edge
+     - Register
+     - Unit
+     - Region
+   * - 0
+     - Port register
+     - ``sre_event_port``
+     - Event spine, west end
+   * - 1
+     - Event queue of the bank
+     - ``sre_bank``
+     - Event spine, beside the tile
+   * - 2
+     - Row address in the live SRAM, op register
+     - ``sre_bank``
+     - Bank tile
+   * - 3
+     - Write register and fire queue
+     - ``sre_bank``
+     - Bank tile
+   * - 4
+     - Spine station
+     - ``sre_fire_xbar``
+     - Fire spine, centre
+   * - 5
+     - Lane queue
+     - ``sre_lane``
+     - Lane channel, south end
+   * - 6
+     - Descriptor address in the descriptor SRAM
+     - ``sre_lane``
+     - Lane channel
+   * - 7
+     - Put register, ``putL_valid`` high
+     - ``sre_lane``
+     - Lane channel
+
+The three spare edges are kept for a second spine station or a rebind
+register, should placement call for one. Either changes the latency table
+of the interface specification.
+
+Events into the banks
+~~~~~~~~~~~~~~~~~~~~~
+
+Each event port is a two-entry buffer. The port register holds the head,
+and the skid register catches the event accepted while the head waits.
+``evP_ready`` comes from registers only. It is high once every bank has
+cleared and while fewer than two entries are held.
+
+The crossbar has no register. It broadcasts every head along the event
+spine and raises the push of bank b for port p when the head names bank b
+and that bank's queue for port p is not full. Full is decoded from the
+queue's registered count. A head leaves at the next edge when its bank
+takes it, or at once when its bank number is ``NUM_BANKS`` or more, which
+the bad-bank counter counts.
+
+The update loop
+~~~~~~~~~~~~~~~
+
+The live SRAM has one read slot per cycle. The arbiter gives it, in this
+order of priority, to the restart or clearing sweep, a ROW read from the
+configuration decoder, a drain of the fire-pending set that has waited 8
+cycles, an event (round robin over the four port queues) and a drain that
+has not yet waited. Events are not taken while the bank clears, sweeps or
+empties its pipeline before a sweep. The row address enters the SRAM at
+edge 2.
+
+The row lands 218 ps after that edge, or 240 ps with the derate of the
+macro's typical-only view. In the same cycle the update stage takes the
+newest copy of the row. That is the write register if its row matches,
+else the row written at edge 2 (kept in a second register) if that
+matches, else the SRAM data. The design never relies on reading a row
+while it is written, and the project's SRAM models return inverted data
+for such a read so that simulation exposes any reliance on it. The stage
+classifies the event by generation, adds with saturation, compares with
+the threshold and registers the new row and any fire record at edge 3.
+The write register drives the write port. This loop sets the clock of the
+block, and its RTL is written and timed first.
+
+A fire record goes into the bank's fire queue for its lane when the
+queue's registered count shows room. Otherwise the row's bit is set in the
+fire-pending set, with the lane in a 2-bit tag. While the configuration
+decoder holds ``hold`` high, new fires go into the held set instead and
+join the pending set when ``hold`` falls. The drain takes the lanes in turn
+among those with pending rows and room, and the lowest row within a lane.
+It reads the list pointer from the live row through a read slot, with
+forwarding, and clears the bit when it pushes the fire. At most one drain
+is in flight for a row. ``fire_idle`` is high when no pending bit is set
+(held bits excluded), every fire queue is empty and no fire is in the
+update stage.
+
+A restart runs as the interface specification describes. The sweep reads
+the image row and the live row of one row in the same slot and writes the
+restored row, one row a cycle. Restored rows that reach their threshold go
+straight to the pending set, so the sweep always takes 128 cycles. After
+reset, and when ``mbist_mode`` falls, every bank runs a clearing sweep of
+128 cycles, and the event ports stay not ready until the last bank has
+finished.
+
+Fires into the lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The fire crossbar holds a round-robin arbiter over the banks for each
+lane. It grants only while it holds a credit for the lane queue and the
+lane's ``stop`` is low. Credits start at 8, the depth of the lane queue,
+fall with each grant and come back with each pop, so the lane queue never
+overflows. A grant loads the lane's station register and pops the bank's
+fire queue at the same edge. ``fire_pop`` therefore crosses the die and
+back within the cycle of ``fire_valid``, which the budget below covers.
+
+A lane takes records in arrival order. The walker reads descriptors
+``list``, ``list`` + 1 and onwards (modulo 256), one a cycle, and chooses
+the next address in the cycle in which the current descriptor lands, so
+lists run back to back. A walk ends at the last flag, or after 256
+descriptors with a list error. In the landing cycle the slot field reads
+the base register file through a combinational read port and the offset
+is added. The rebound put enters the put register at edge 7, and a skid
+register behind it keeps one put a cycle when ``putL_ready`` falls. The
+lane may use ``putL_ready`` combinationally in its own control.
+
+Configuration
+~~~~~~~~~~~~~
+
+The decoder sends each bank one request at a time (image write, start,
+status or row read) and waits for its one-cycle response. A BASE packet
+raises ``hold``, waits at least four cycles, and then waits until every
+bank's ``fire_idle``, the crossbar's ``spine_idle`` and every lane's
+``idle`` are high together, all sampled through the same number of
+registers. It writes the base register for one cycle and drops ``hold``.
+A DESC packet raises the lane's ``stop``. The lane lets every granted
+record arrive and every queued list finish, writes the SRAM and answers
+with ``dw_done``.
+
+Clocking
+--------
+
+The block has one clock. ``clk`` enters at the centre of the south edge,
+and the tree is built from that pin for the registers only. The 28 SRAM
+clock pins (two on each live SRAM, one on every other macro) are
+disconnected before the tree is built and then hung on the nearest leaf
+net of the register tree. Each SRAM is then clocked with the registers
+around it. Left to itself, the tree builder puts the macros on a tree of
+their own that arrives early and costs hold buffers.
+
+Clock gating uses only ``sre_clock_gate``, an ``ICGx1_ASAP7_75t_R`` whose
+test enable is ``scan_en``, for groups of 16 or more data flip-flops with
+one load enable. No register that needs reset is gated, and there is no
+other clock logic.
+
+Port registers stay within 30 ps of the mean clock arrival at the
+registers, because every port budget counts from that mean. These are the
+event port and skid registers, the put and skid registers and the
+registers behind the south-edge pins. The budgets below assume an
+insertion delay near 300 ps at SS.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Stage
+     - Registers
+     - Placed
+   * - ``rst_n`` sampled
+     - 2
+     - South band, beside the pin
+   * - Functional reset, the sampled ``rst_n`` and not the registered
+       ``mbist_mode``
+     - 1 (``mbist_mode``)
+     - South band
+   * - Region stage for the event ports and crossbar, the configuration
+       decoder, the fire crossbar, each bank and each lane
+     - 1 per region
+     - In its region
+   * - Memory test controllers, from the sampled ``rst_n`` without
+       ``mbist_mode``
+     - 1
+     - South band
+
+Every functional unit leaves reset three edges after ``rst_n`` is sampled
+high, and all registers of one region leave it at the same edge. The event
+ports are ready about 134 cycles after ``rst_n`` is sampled high (three
+reset stages, the clearing sweep of 128 cycles and the ready registers),
+inside the 140 cycles that the interface specification allows. Only
+control state is reset. Data
+registers, the base registers and the SRAMs have none. While
+``mbist_mode`` is high, every functional register is held in reset, so
+nothing runs on test patterns.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 16 40
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - ``mbist_mode``
+     - Use
+   * - ``func``
+     - 1.25 ns
+     - 0
+     - 0
+     - Normal operation and scan capture
+   * - ``mbist``
+     - 1.25 ns
+     - 0
+     - 1
+     - Memory test at speed
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 0
+     - Scan shift
+
+Each mode has its own SDC with this case analysis, and setup and hold are
+met at SS (0.63 V, 100 C) and at FF. Every mode uses 35 ps of setup and
+8 ps of hold uncertainty and 5% OCV, and the SRAM arcs get 10% because
+the macros have only a typical view. The implementation SDC leaves
+``scan_en`` and ``mbist_mode`` free, so shift and test paths get the same
+repair as functional ones.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is square. Its side comes from 53% utilization over the core
+area, counting the macros and the standard cells with the scan flip-flops
+that the floorplan stage swaps in. ``SDFHx1`` takes 0.365 um\ :sup:`2`
+against 0.292 um\ :sup:`2` for ``DFFHQNx1``, and the other cells are taken
+at 0.079 um\ :sup:`2` on average. The keep-out counts as core area. The
+core sits 1.08 um (four rows) inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (um\ :sup:`2`)
+     - 11,000 flip-flops
+     - 15,000 flip-flops
+   * - 8 ``fakeregfile_128x64``, 8.36 x 33.60 um
+     - 2,247
+     - 2,247
+   * - 8 ``fakeram7_128x64``, 16.72 x 21.60 um
+     - 2,889
+     - 2,889
+   * - 4 ``fakeram_256x128``, 16.72 x 84.00 um
+     - 5,618
+     - 5,618
+   * - Flip-flops as ``SDFHx1`` (the swap adds 802 and 1,094)
+     - 4,010
+     - 5,468
+   * - Other cells (39,000 and 35,000)
+     - 3,092
+     - 2,776
+   * - Core at 53%
+     - 33,692
+     - 35,844
+   * - Core side (um)
+     - 183.6
+     - 189.3
+   * - Die side (um)
+     - 185.7
+     - 191.5
+   * - Measured at the first synthesis
+     - see runs/
+     - see runs/
+
+Without the keep-out the lower case reads 53.9%. The outline is fixed at
+RTL freeze from the measured cell area with the scan swap. To recompute
+this table, the channel widths, the fit and the budgets from measured
+counts, run ``scripts/plan_figures.py --cells N --flops F`` with
+``FLOW_HOME`` set. It reads the macro sizes, pins and track pitches from
+the kit, and every table in this section comes from its output.
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+   north edge        put0, put1                       put2, put3
+   +------+-------+------+------------+------+-------+------+---+--------+
+   |  D0  | lanes |  D1  | base       |  D2  | lanes |  D3  |   |keep-out|
+   |  MY  | 0, 1  |  R0  | registers, |  MY  | 2, 3  |  R0  |   +--------+
+   |      |       |      | BIST C     |      |       |      |            |
+   +------+-------+------+------------+------+-------+------+------------+
+   | fire spine                fire crossbar                             |
+   |  [ I | b0 | L ]   [ I | b1 | L ]   [ I | b2 | L ]   [ I | b3 | L ]  |
+ ev  event spine: event ports and crossbar, event queues, BIST A         |
+   |  [ I | b4 | L ]   [ I | b5 | L ]   [ I | b6 | L ]   [ I | b7 | L ]  |
+   | south band: configuration, status, BIST B, reset, clock root        |
+   +---------------------------------------------------------------------+
+   south edge: scan pairs along the edge, cfg, clk, rst_n, sts, mbist
+
+All three macros have their pins on the west edge on M4 and block M1 to
+M4. They are placed only as R0 or MY, so every pin edge faces a logic
+channel.
+
+- The descriptor SRAMs stand upright along the north edge of the core in
+  two facing pairs: D0 (MY) and D1 (R0) around the channel of lanes 0 and
+  1, and D2 (MY) and D3 (R0) around lanes 2 and 3. Lane l reads Dl. The
+  base register file and controller C fill the column between the pairs,
+  because all four lanes read the base registers. The second pair ends
+  2 um west of the keep-out.
+- The fire spine runs across the die under the lane row, with the fire
+  crossbar at its centre below the base column.
+- A bank tile is the image SRAM (I, MY), the bank channel and the live
+  SRAM (L, R0). Both SRAMs sit at the south end of the tile, so their read
+  data (the lowest 9 um of each macro) and write data (the next 9.5 um)
+  face each other across the channel. The 12.0 x 16.72 um pocket above the
+  image SRAM belongs to the channel. Banks 0 to 3 form the upper row,
+  nearest the lanes, and banks 4 to 7 the lower row, west to east.
+- The event spine runs between the bank rows. It holds the event ports
+  and crossbar at its west end, the event queues of each bank beside its
+  tile, and controller A.
+- The south band holds the configuration decoder and status return,
+  controller B, the first reset stages and the clock root.
+- The keep-out is the 25 x 25 um square at the north-east corner of the
+  die. It is a placement blockage and a routing blockage on M1 to M7, so
+  only M8 and M9 cross it.
+
+Signals use M1 to M7, and M8 and M9 carry only power.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Each channel is sized by the wires that must run along it and by the
+cells that it must hold. Buses between regions are counted from the unit
+interfaces at the channel's busiest cut. The channel's own logic is
+estimated with Rent's rule, T = t B\ :sup:`p` (Toward Fast and Accurate
+Architecture Exploration in a Hardware/Software Codesign Flow, section
+3.2), with t = 4 terminals per cell. The exponent is not assumed. It is
+solved from the terminals that the interfaces give each channel (SRAM
+pins, buses and ports), and comes out between 0.62 and 0.72. For a layout
+in two dimensions the mean connection length grows as N\ :sup:`p-1/2` cell
+pitches (Connectivity Models for Optoelectronic Computing Systems, section
+1, with the coefficient taken as one). The cell pitch is the root of the
+mean cell area over a local density of 0.6. Every cell input makes one
+connection (3N for N cells), and half of the local wire runs along the
+channel. The hierarchical model on which these estimates rest came out
+about a factor of two off measured lengths (Toward Fast and Accurate Architecture Exploration in a
+Hardware/Software Codesign Flow, section 3.3), which is why only half of
+every track is counted as usable.
+
+The track pitches come from the kit's technology LEF and the platform's
+track grid: 25.9 tracks per um on M2, 27.8 on M3, 20.8 on M4 and M5, and
+15.6 on M6 and M7. The usable half leaves room for the power straps, vias
+to the crossing layers, pin access and detours. A bus that runs along a
+spine is counted on M4 and M6 only, because M2 and M3 are too resistive
+over 100 um. The area width holds the channel's cells at a density of 0.6,
+which leaves room for the 8 to 24% of area that repair and the clock tree
+add on this kit,
+plus five hold buffers for each SRAM input (the macros need 50 ps of
+hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 10 8 10 8 10 11 11 9
+
+   * - Channel
+     - Cells
+     - Terminals
+     - p
+     - Mean length (um)
+     - Bus wires
+     - Local tracks
+     - Routing width (um)
+     - Area width (um)
+     - Drawn (um)
+   * - Bank tile (33.6 um long)
+     - 2,153
+     - 599
+     - 0.65
+     - 1.6 to 1.7
+     - 175
+     - 151 to 163
+     - 10.1 to 10.5
+     - 12.0 to 14.4
+     - 14.5
+   * - Lane pair (84 um long)
+     - 4,276
+     - 1,205
+     - 0.68
+     - 2.2 to 2.4
+     - 163
+     - 171 to 184
+     - 10.4 to 10.8
+     - 14.0 to 16.0
+     - 20.0
+   * - Event spine
+     - 8,341
+     - 1,176
+     - 0.63
+     - 1.6 to 1.7
+     - 217
+     - 107 to 112
+     - 11.9
+     - 10.8 to 12.1
+     - 12.5
+   * - Fire spine
+     - 1,500
+     - 368
+     - 0.62
+     - 1.2
+     - 184
+     - 14 to 15
+     - 10.1
+     - 1.9 to 2.2
+     - 10.5
+   * - South band
+     - 4,841
+     - 1,731
+     - 0.72
+     - 3.0 to 3.3
+     - 154
+     - 120 to 125
+     - 8.8 to 8.9
+     - 6.2 to 7.0
+     - The rest
+
+Ranges run from 11,000 to 15,000 flip-flops. The bus wires are these:
+
+- Bank tile: the heads of the four event queues and their pops (120), the
+  fire interface to the crossbar (40), and the test bus with its fail bits
+  (15). The configuration bus enters at the end where the datapath sits
+  and does not run along the channel. The cells include the 153 SRAM
+  input muxes of the tile.
+- Lane pair: the descriptor write data common to both SRAMs (128), the
+  address and enables of each SRAM (20) and the test bus (15). The put
+  outputs run north over the SRAMs on M5 and M7, outside the channel.
+- Event spine, at its west end: the four heads broadcast (4 x 33), push
+  and full for every bank and port (64), and controller A's bus and fail
+  bits (21).
+- Fire spine, at its centre: the fire interfaces of four banks (4 x 40)
+  and the links of two lanes (2 x 12).
+- South band: the selected bank response (64), the request bus (74) and
+  status bits (16). The eight response buses drop into the band beside
+  their tile columns, and the response mux runs along it.
+
+Each channel is drawn at its widest need over both counts, rounded up to
+0.5 um. The lane channels need 16 um but are drawn at 20 um, because the
+lane row has width to spare. Each pair then spans 53.4 um, which spreads
+its 324 put pins, and the rebind path, the tightest in the block, gets
+room for larger cells. The spare width of the bank rows goes into the
+three gaps between tile columns.
+
+Traffic that crosses the bank rows runs north and south on M5 and M7,
+over the SRAMs and through the gaps. The upper row is crossed by the fire
+interfaces of the lower row and the configuration buses of the lanes and
+base registers (about 410 wires), and the lower row also by the
+configuration buses of the upper row (about 820). Across the width of the
+die that uses 12% and 25% of the usable M5 and M7 tracks.
+
+Fit
+~~~
+
+.. list-table:: Vertical, north to south (um)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Band
+     - Side 183.6
+     - Side 189.3
+   * - Lane row (descriptor SRAMs)
+     - 84.0
+     - 84.0
+   * - Fire spine
+     - 10.5
+     - 10.5
+   * - Upper bank row
+     - 33.6
+     - 33.6
+   * - Event spine
+     - 12.5
+     - 12.5
+   * - Lower bank row
+     - 33.6
+     - 33.6
+   * - South band, needs 8.8 and 8.9
+     - 9.4
+     - 15.1
+
+.. list-table:: Horizontal, west to east (um)
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Row
+     - Fixed
+     - Left at 183.6
+     - Left at 189.3
+     - Needed
+   * - Bank rows: west column 4.0, four tiles of 39.58 (16.72 + 14.5 +
+       8.36), east margin 2.0, then three gaps
+     - 164.3
+     - 6.4 a gap
+     - 8.3 a gap
+     - 2.0 a gap
+   * - Lane row: 2.0, D0, lane channel 20, D1, base column, D2, lane
+       channel 20, D3, 2.0, keep-out 23.9 inside the core
+     - 134.8
+     - 48.8 for the base column
+     - 54.5
+     - 32.0 and 37.1
+
+The block fits in both axes at the plan's estimate, with a core of about
+184 um. The south band has the least margin, 0.6 um at the lower count,
+and the first synthesis settles it. The upper bank row starts 94.5 um
+below the north edge of the core, so the banks stay clear of the
+keep-out.
+
+Other bank counts
+~~~~~~~~~~~~~~~~~
+
+``NUM_BANKS`` is set within 6 to 10 after the trial synthesis, to come
+nearest to 50,000 cells, and a bank with its queues and its share of the
+crossbars is about 3,900 cells. Seven banks use the arrangement above
+with the east tile of the lower row left out.
+
+Six banks use two rows of three tiles. The rule picks six only when the
+measured banks are larger than estimated, so the side then comes from
+about 50,000 measured cells with 12 bank SRAMs, 176.8 to 182.8 um. The
+spines narrow to 11.0 um (event) and 8.0 um (fire), which leaves the south
+band 6.6 to 12.6 um against a need of 8.4. The bank rows keep about 52 um
+to spare, so the configuration decoder and controller B move into the east
+end of the bank rows, with the south-edge groups below them. The south
+band then holds only the first reset stages, the clock root and the pin
+escape.
+
+Nine or ten banks do not fit. Five tiles in a row need 203.9 um against a
+side of 186.8 to 192.5 um, and a third bank row needs about 229 um of
+height. For either count the arrangement is drawn again and its fit is
+shown here before the outline freezes.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 8 12 30 19
+
+   * - Group
+     - Edge
+     - Pins
+     - Layers
+     - Span
+     - Pitch on one layer
+   * - Event ports, ``evP_*``
+     - west
+     - 136
+     - M4, M6
+     - 40 um centred on the event spine, 10 um a port, port 0 northmost
+     - 0.59 um (12 M4 or 9 M6 tracks)
+   * - Puts of one pair, ``putL_*``
+     - north
+     - 324
+     - M5, M7
+     - The whole pair, 53.4 um, each lane over its own half
+     - 0.33 um (6.9 M5 or 5.2 M7 tracks)
+   * - Configuration, ``cfg_*``
+     - south
+     - 66
+     - M5, M7
+     - 24 um west of the clock pins
+     - 0.73 um
+   * - Status, ``sts_*``
+     - south
+     - 66
+     - M5, M7
+     - 24 um east of the clock pins
+     - 0.73 um
+   * - ``clk``, ``rst_n``
+     - south
+     - 2
+     - M5, M7
+     - Centre
+     -
+   * - Memory test, ``mbist_*``
+     - south
+     - 6
+     - M5, M7
+     - East of the status pins
+     -
+   * - Scan, ``scan_en``, ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - 33
+     - M5, M7
+     - Pair i at (i + 0.5)/16 of the die width, between the other pins,
+       and ``scan_en`` west of the configuration pins
+     -
+
+Pins alternate between the two layers of their edge. At one pin on every
+second track of both layers an edge takes 18.2 pins per um, so the event
+pins need at least 7.5 um and one pair's puts 17.8 um. The spans above
+leave five or more tracks between neighbours on a layer, so every pin
+escapes straight into its channel, and the put wires run south over the
+SRAMs on the pin layers. Pins sit on free tracks between the M7 straps.
+The put pins of the second pair end west of the keep-out.
+
+Cycle budget
+------------
+
+Each budget is taken at SS for a cycle of 1,250 ps. It charges 35 ps of
+setup uncertainty, 30 ps for the part of the clock tree that launch and
+capture do not share under 5% OCV, and a late derate of 5% on the data
+path. Port paths charge the outside delay instead, and 30 ps for a port
+register clocked off the mean arrival. A flip-flop is ``SDFHx1`` (58 ps
+from clock to QN and 35 ps of setup in the kit's SS LVT Liberty). SRAM
+data lands 240 ps after the macro's clock, and its inputs need 50 ps of
+setup. A logic level is 45 ps, the mean of x1 gates of the kit's SS LVT
+library at a fanout of about three. A buffered wire on M4 to M7 costs
+0.55 ps per um (``BUFx12`` every 100 um). Distances come from the fit
+above at the lower count. At the larger side every slack moves by 6 ps or
+less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 9 8 9 8
+
+   * - Path (edges)
+     - Logic
+     - Wire (um)
+     - Levels
+     - Total (ps)
+     - Slack (ps)
+   * - Event input to port register (0), 550 ps outside
+     - Valid and ready control, head or skid select
+     - 10
+     - 3
+     - 798
+     - 452
+   * - Port register to bank queue (0 to 1)
+     - Bank decode and full, then ``head_take`` back to the port: full mux
+       by bank, take, load enable fanout
+     - 164
+     - 10
+     - 728
+     - 522
+   * - Arbiter to live SRAM address (1 to 2)
+     - Priority and round robin, row address mux, test mux
+     - 20
+     - 9
+     - 613
+     - 637
+   * - Read-modify-write update (2 to 3)
+     - Forwarding mux, 15-bit add with saturation, threshold compare
+       beside the add, fire decision, pending-set enable
+     - 10
+     - 14
+     - 1,007
+     - 243
+   * - Fire queue to spine station (3 to 4)
+     - Round-robin grant with credits, record mux, pop back to the bank
+     - 275 there and back
+     - 8
+     - 698
+     - 552
+   * - Spine station to lane queue (4 to 5)
+     - Write decode and enable
+     - 61
+     - 4
+     - 385
+     - 865
+   * - Descriptor to next descriptor address (6 to 7)
+     - Last flag, next-address select, test mux
+     - 80
+     - 6
+     - 685
+     - 565
+   * - Descriptor to rebind to put register (6 to 7)
+     - Slot decode and fanout, 32:1 base mux, 64-bit add (26-bit add and
+       carry select on 38 bits), put or skid select
+     - 82
+     - 17
+     - 1,191
+     - 59
+   * - Put register to put port (7), 500 ps outside
+     - Output buffer
+     - 66
+     - 1
+     - 711
+     - 539
+   * - ``putL_ready`` to lane control, 500 ps outside
+     - Walker hold, put and skid enables for 322 bits
+     - 66
+     - 7
+     - 969
+     - 281
+   * - Configuration input to register, 650 ps outside
+     - Valid and ready control
+     - 10
+     - 3
+     - 898
+     - 352
+
+The update loop and the rebind path set the clock. The update loop holds
+14 levels only with the threshold compare in carry-save form (count plus
+increment minus threshold) beside the add. A compare after the add costs
+five more levels and leaves almost nothing. The rebind path has the least
+margin at LVT. The flow may use SLVT on its slot decode, base mux and
+adder within the limit of 28% SLVT cells. If that is not enough, a rebind
+register after the base mux moves the first put to edge 8, inside the
+bound of 10, and the latency table of the interface specification changes
+with it.
+
+The descriptor SRAM's read data leave the lowest 37 um of the macro and
+its address pins sit near the top, so the walker loop carries 80 um of
+wire. The put register sits beside the read data, and its outputs run
+66 um north to the pins, which the 500 ps budget easily covers. The SRAM
+inputs also need 50 ps of hold at every corner, so the flow's hold repair
+adds about five delay buffers an input, for which the bank and lane
+channels keep room.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 18 38
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Followpins on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - Straps over core and macros, joined to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - Straps over core and macros
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - Sparse straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - Straps
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - Straps, the block's supply pins
+
+No strap below M8 enters the keep-out. Sign-off takes the static drop at
+the typical corner (0.7 V) with the workload's power and feeds each rail at
+its M9 pins, so the limit of 3% per rail is 21 mV. This is the block's own
+share. The drop from the package to these pins belongs to the level above
+and adds to it.
+
+The macros draw the specification's estimates: 2.5 mW for each
+``fakeregfile_128x64``, 1.5 mW for each ``fakeram7_128x64`` and 3.0 mW for
+each ``fakeram_256x128``, 44 mW in all. The logic is estimated at 20 mW
+(about 1 fJ per flip-flop clock in the kit's TT Liberty, and switching at
+800 MHz) until the workload run gives its figure. The densest region is a
+bank tile column, 5.1 mW over 44 x 33.6 um, or 4.9 uA/um\ :sup:`2`. Each
+level below is loaded evenly and fed at both ends of its span by the level
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Span between feeds (um)
+     - Drop (mV)
+   * - M1 and M2 followpins
+     - 5.4
+     - 0.3
+   * - M5 straps
+     - 5.4
+     - 0.4
+   * - M6 straps
+     - 21.6
+     - 2.0
+   * - M7 straps
+     - 21.6
+     - 4.5
+   * - M8 straps
+     - 21.6
+     - 1.5
+   * - Sum, as if the worst points coincided
+     -
+     - 8.8 of 21
+
+Sheet resistances are the platform's layer values (1.27, 0.83, 0.46, 0.38
+and 0.40 ohm per square on M1, M2, M5, M6 and M7) and 0.4 ohm per square on
+M8, as sign-off reads the top layers. Via stacks and the macros' own pins
+are left out, and they have the remaining 12 mV.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The floorplan stage swaps each
+``DFFHQN`` for ``SDFHx1`` by its own odb script, because ``scan_replace``
+fails on ASAP7, and the stitch after global placement orders them into 16
+chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes the
+flip-flops of the i-th sixteenth of the die from west to east, so both
+of its ends lie near its pins. At the estimate the chains hold 688 to 938
+flip-flops, and they differ by at most one, well within 5%. A shift at
+100 MHz takes 6.9 to 9.4 us per load.
+
+``SDFHx1`` has only a QN output, so every stage inverts. The scan shift
+simulation expects ``scan_out[i]`` to follow ``scan_in[i]`` after the
+chain length, inverted when that length is odd. The clock gates are
+transparent in shift, because their test enable is ``scan_en``.
+
+Memory test
+-----------
+
+Three controllers run March C- at speed, each on all of its SRAMs in
+parallel. The test is {up or down (w0); up (r0, w1); up (r1, w0); down
+(r0, w1); down (r1, w0); up or down (r0)}, ten operations an address, run
+once with a solid background and once with an alternating one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 20 22
+
+   * - Controller
+     - SRAMs
+     - Placed
+     - Operations
+   * - A
+     - Live and image SRAMs of banks 0 to 3
+     - Event spine
+     - 2,560
+   * - B
+     - Live and image SRAMs of banks 4 to 7
+     - South band
+     - 2,560
+   * - C
+     - The four descriptor SRAMs
+     - Base column
+     - 5,120
+
+The three run together, so a run takes about 5,200 cycles with the
+pipeline of the test bus, against the limit of 49,999. The mbist run of
+the testbench prints the measured figure. Each controller registers its
+bus at the controller and at most once more near its SRAMs, so that the
+bus meets 1.25 ns across half the die. The wrapper compares the read data
+in a register beside the macro and reports a one-cycle fail, which keeps
+the compare off the functional read path.
