@@ -14,7 +14,7 @@ configuration stream at the south edge.
 
 You will find the ports, word formats, packets and the outcome wherever
 requests meet in the interface specification. They are not repeated here.
-``NUM_BANKS`` is 8, and every figure below is for 8 banks unless a section
+``NUM_BANKS`` is 8, and the figures below are for 8 banks unless a section
 says otherwise.
 
 Units
@@ -90,7 +90,7 @@ Units
 
 The estimates add up to about 52,000 cells, of which 11,000 to 15,000 are
 flip-flops. The outline below is taken at 50,000 cells and at both
-flip-flop counts. The first synthesis replaces every figure in this table.
+flip-flop counts. The first synthesis replaces the figures in this table.
 
 Each SRAM wrapper holds exactly one 2:1 mux level on each macro input,
 selected by ``mbist_mode``, and nothing on read data. Functional and
@@ -154,10 +154,10 @@ Events into the banks
 
 Each event port is a two-entry buffer. The port register holds the head,
 and the skid register catches the event accepted while the head waits.
-``evP_ready`` comes from registers only. It is high once every bank has
+``evP_ready`` comes from registers only. It is high once all banks have
 cleared and while fewer than two entries are held.
 
-The crossbar has no register. It broadcasts every head along the event
+The crossbar has no register. It broadcasts the four heads along the event
 spine and raises the push of bank b for port p when the head names bank b
 and that bank's queue for port p is not full. Full is decoded from the
 queue's registered count. A head leaves at the next edge when its bank
@@ -196,14 +196,14 @@ among those with pending rows and room, and the lowest row within a lane.
 It reads the list pointer from the live row through a read slot, with
 forwarding, and clears the bit when it pushes the fire. At most one drain
 is in flight for a row. ``fire_idle`` is high when no pending bit is set
-(held bits excluded), every fire queue is empty and no fire is in the
+(held bits excluded), all fire queues are empty and no fire is in the
 update stage.
 
 A restart runs as the interface specification describes. The sweep reads
 the image row and the live row of one row in the same slot and writes the
 restored row, one row a cycle. Restored rows that reach their threshold go
 straight to the pending set, so the sweep always takes 128 cycles. After
-reset, and when ``mbist_mode`` falls, every bank runs a clearing sweep of
+reset, and when ``mbist_mode`` falls, each bank runs a clearing sweep of
 128 cycles, and the event ports stay not ready until the last bank has
 finished.
 
@@ -233,12 +233,12 @@ Configuration
 
 The decoder sends each bank one request at a time (image write, start,
 status or row read) and waits for its one-cycle response. A BASE packet
-raises ``hold``, waits at least four cycles, and then waits until every
-bank's ``fire_idle``, the crossbar's ``spine_idle`` and every lane's
-``idle`` are high together, all sampled through the same number of
+raises ``hold``, waits at least four cycles, and then waits until
+``fire_idle`` of all banks, ``spine_idle`` of the crossbar and ``idle`` of
+all lanes are high together, all sampled through the same number of
 registers. It writes the base register for one cycle and drops ``hold``.
-A DESC packet raises the lane's ``stop``. The lane lets every granted
-record arrive and every queued list finish, writes the SRAM and answers
+A DESC packet raises ``stop`` of its lane. The lane lets the granted
+records arrive and the queued lists finish, writes the SRAM and answers
 with ``dw_done``.
 
 Clocking
@@ -246,7 +246,7 @@ Clocking
 
 The block has one clock. ``clk`` enters at the centre of the south edge,
 and the tree is built from that pin for the registers only. The 28 SRAM
-clock pins (two on each live SRAM, one on every other macro) are
+clock pins (two on each live SRAM, one on each other macro) are
 disconnected before the tree is built and then hung on the nearest leaf
 net of the register tree. Each SRAM is then clocked with the registers
 around it. Left to itself, the tree builder puts the macros on a tree of
@@ -258,7 +258,7 @@ one load enable. No register that needs reset is gated, and there is no
 other clock logic.
 
 Port registers stay within 30 ps of the mean clock arrival at the
-registers, because every port budget counts from that mean. These are the
+registers, because the port budgets count from that mean. These are the
 event port and skid registers, the put and skid registers and the
 registers behind the south-edge pins. The budgets below assume an
 insertion delay near 300 ps at SS.
@@ -387,7 +387,7 @@ RTL freeze from the measured cell area with the scan swap. To recompute
 this table, the channel widths, the fit and the budgets from measured
 counts, run ``scripts/plan_figures.py --cells N --flops F`` with
 ``FLOW_HOME`` set. It reads the macro sizes, pins and track pitches from
-the kit, and every table in this section comes from its output.
+the kit, and the tables in this section come from its output.
 
 Arrangement
 ~~~~~~~~~~~
@@ -409,7 +409,7 @@ Arrangement
    south edge: scan pairs along the edge, cfg, clk, rst_n, sts, mbist
 
 All three macros have their pins on the west edge on M4 and block M1 to
-M4. They are placed only as R0 or MY, so every pin edge faces a logic
+M4. They are placed only as R0 or MY, so each pin edge faces a logic
 channel.
 
 - The descriptor SRAMs stand upright along the north edge of the core in
@@ -442,7 +442,7 @@ Channel widths
 
 Each channel is sized by the wires that must run along it and by the
 cells that it must hold. Buses between regions are counted from the unit
-interfaces at the channel's busiest cut. The channel's own logic is
+interfaces at the busiest cut of the channel. The logic in the channel is
 estimated with Rent's rule, T = t B\ :sup:`p` (Toward Fast and Accurate
 Architecture Exploration in a Hardware/Software Codesign Flow, section
 3.2), with t = 4 terminals per cell. The exponent is not assumed. It is
@@ -456,7 +456,7 @@ connection (3N for N cells), and half of the local wire runs along the
 channel. The hierarchical model on which these estimates rest came out
 about a factor of two off measured lengths (Toward Fast and Accurate Architecture Exploration in a
 Hardware/Software Codesign Flow, section 3.3), which is why only half of
-every track is counted as usable.
+each track is counted as usable.
 
 The track pitches come from the kit's technology LEF and the platform's
 track grid: 25.9 tracks per um on M2, 27.8 on M3, 20.8 on M4 and M5, and
@@ -707,7 +707,7 @@ Pins
 Pins alternate between the two layers of their edge. At one pin on every
 second track of both layers an edge takes 18.2 pins per um, so the event
 pins need at least 7.5 um and one pair's puts 17.8 um. The spans above
-leave five or more tracks between neighbours on a layer, so every pin
+leave five or more tracks between neighbours on a layer, so each pin
 escapes straight into its channel, and the put wires run south over the
 SRAMs on the pin layers. Pins sit on free tracks between the M7 straps.
 The put pins of the second pair end west of the keep-out.
@@ -725,8 +725,8 @@ data lands 240 ps after the macro's clock, and its inputs need 50 ps of
 setup. A logic level is 45 ps, the mean of x1 gates of the kit's SS LVT
 library at a fanout of about three. A buffered wire on M4 to M7 costs
 0.55 ps per um (``BUFx12`` every 100 um). Distances come from the fit
-above at the lower count. At the larger side every slack moves by 6 ps or
-less.
+above at the lower count. At the larger side no slack moves by more than
+6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -871,8 +871,8 @@ Power
 
 No strap below M8 enters the keep-out. Sign-off takes the static drop at
 the typical corner (0.7 V) with the workload's power and feeds each rail at
-its M9 pins, so the limit of 3% per rail is 21 mV. This is the block's own
-share. The drop from the package to these pins belongs to the level above
+its M9 pins, so the limit of 3% per rail is 21 mV. This is the share of
+the block. The drop from the package to these pins belongs to the level above
 and adds to it.
 
 The macros draw the specification's estimates: 2.5 mW for each
@@ -919,15 +919,15 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. The floorplan stage swaps each
-``DFFHQN`` for ``SDFHx1`` by its own odb script, because ``scan_replace``
-fails on ASAP7, and the stitch after global placement orders them into 16
-chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes the
-flip-flops of the i-th sixteenth of the die from west to east, so both
-of its ends lie near its pins. At the estimate the chains hold 688 to 938
+``DFFHQN`` for ``SDFHx1`` with an odb script of the project, because
+``scan_replace`` fails on ASAP7. The stitch after global placement orders
+them into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes
+the i-th sixteenth of the flip-flops counted from west to east and runs
+north and back, so both of its ends lie near its pins. At the estimate the chains hold 688 to 938
 flip-flops, and they differ by at most one, well within 5%. A shift at
 100 MHz takes 6.9 to 9.4 us per load.
 
-``SDFHx1`` has only a QN output, so every stage inverts. The scan shift
+``SDFHx1`` has only a QN output, so each stage inverts. The scan shift
 simulation expects ``scan_out[i]`` to follow ``scan_in[i]`` after the
 chain length, inverted when that length is odd. The clock gates are
 transparent in shift, because their test enable is ``scan_en``.
