@@ -454,9 +454,9 @@ pitches (Connectivity Models for Optoelectronic Computing Systems, section
 mean cell area over a local density of 0.6. Every cell input makes one
 connection (3N for N cells), and half of the local wire runs along the
 channel. The hierarchical model on which these estimates rest came out
-about a factor of two off measured lengths (Toward Fast and Accurate Architecture Exploration in a
-Hardware/Software Codesign Flow, section 3.3), which is why only half of
-each track is counted as usable.
+about a factor of two off measured lengths (Toward Fast and Accurate
+Architecture Exploration in a Hardware/Software Codesign Flow, section
+3.3), which is why only half of each track is counted as usable.
 
 The track pitches come from the kit's technology LEF and the platform's
 track grid: 25.9 tracks per um on M2, 27.8 on M3, 20.8 on M4 and M5, and
@@ -871,9 +871,9 @@ Power
 
 No strap below M8 enters the keep-out. Sign-off takes the static drop at
 the typical corner (0.7 V) with the workload's power and feeds each rail at
-its M9 pins, so the limit of 3% per rail is 21 mV. This is the share of
-the block. The drop from the package to these pins belongs to the level above
-and adds to it.
+its M9 pins, so the limit of 3% per rail is 21 mV. The limit covers the
+block alone. The drop from the package to these pins belongs to the level
+above and adds to it.
 
 The macros draw the specification's estimates: 2.5 mW for each
 ``fakeregfile_128x64``, 1.5 mW for each ``fakeram7_128x64`` and 3.0 mW for
@@ -923,9 +923,9 @@ Every flip-flop is a scan flip-flop. The floorplan stage swaps each
 ``scan_replace`` fails on ASAP7. The stitch after global placement orders
 them into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes
 the i-th sixteenth of the flip-flops counted from west to east and runs
-north and back, so both of its ends lie near its pins. At the estimate the chains hold 688 to 938
-flip-flops, and they differ by at most one, well within 5%. A shift at
-100 MHz takes 6.9 to 9.4 us per load.
+north and back, so both of its ends lie near its pins. At the estimate
+the chains hold 688 to 938 flip-flops, and they differ by at most one,
+well within 5%. A shift at 100 MHz takes 6.9 to 9.4 us per load.
 
 ``SDFHx1`` has only a QN output, so each stage inverts. The scan shift
 simulation expects ``scan_out[i]`` to follow ``scan_in[i]`` after the
