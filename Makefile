@@ -1,0 +1,77 @@
+# huila_sre build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 4
+BUILD ?= build/huila_sre
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME THREADS
+export BUILD_DIR := $(BUILD)
+
+# The platform overwrites DONT_USE_CELLS, so synthesis gets it on the command line.
+# DFFHQx4 has no scan twin, and an asynchronous flop would have none either.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+ORFS_WORK := $(abspath $(BUILD))/orfs
+export SYNTH_ODB := $(ORFS_WORK)/results/asap7/huila_sre/base/1_synth.odb
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAMP := flow/stamp.sh
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad FORCE
+all: place
+
+# Synthesis
+$(BUILD)/synth.sha: FORCE
+	@$(STAMP) $@ flow/config.mk flow/stamp.sh constraints/huila_sre_flow.sdc constraints/huila_sre_common.sdc $(RTL) -- "$(DONT_USE)"
+
+$(SYNTH_ODB): $(BUILD)/synth.sha
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' synth
+
+synth: $(SYNTH_ODB)
+
+# Project stages, each reading the previous database
+# Stage name, script, previous stage
+STAGES := \
+  2_1_floorplan:floorplan:synth \
+  2_2_pdn:pdn:2_1_floorplan \
+  2_3_scan_swap:scan_swap:2_2_pdn \
+  3_1_global_place:global_place:2_3_scan_swap \
+  3_2_scan_stitch:scan_stitch:3_1_global_place \
+  3_3_repair:repair:3_2_scan_stitch \
+  3_4_place:detail_place:3_3_repair
+
+define stage
+$(BUILD)/$(1).sha: $(BUILD)/$(3).sha FORCE
+	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc constraints/huila_sre_common.sdc
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sha | $(if $(filter synth,$(3)),$(SYNTH_ODB),$(BUILD)/$(3).odb)
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+$(foreach entry,$(STAGES),$(eval $(call stage,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))))
+
+floorplan: $(BUILD)/2_3_scan_swap.odb
+
+# Placed timing at the slow corner in the functional and memory test modes
+$(BUILD)/place_timing_%.sha: $(BUILD)/3_4_place.sha FORCE
+	@$(STAMP) $@ $(BUILD)/3_4_place.sha flow/report_place.tcl flow/settings.tcl constraints/huila_sre_$*.sdc constraints/huila_sre_common.sdc
+
+$(BUILD)/reports/place_timing_%.rpt: $(BUILD)/place_timing_%.sha | $(BUILD)/3_4_place.odb
+	MODE=$* $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(BUILD)/logs/place_timing_$*.log
+
+place: $(BUILD)/reports/place_timing_func.rpt $(BUILD)/reports/place_timing_mbist.rpt
+
+# Floorplan and scan check, and its run on a faulty database that must fail
+check-floorplan: $(BUILD)/3_4_place.odb
+	FLOORPLAN_DB=$(BUILD)/2_3_scan_swap.odb PLACED_DB=$(BUILD)/3_4_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(BUILD)/3_4_place.odb
+	tests/cases/expect_floorplan_failure.sh
+
+FORCE:

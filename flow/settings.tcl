@@ -1,0 +1,78 @@
+# huila_sre flow settings
+
+# Build folders
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/huila_sre"}]
+set synth_odb [expr {[info exists ::env(SYNTH_ODB)] ? $::env(SYNTH_ODB) : "$build_dir/orfs/results/asap7/huila_sre/base/1_synth.odb"}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Threads
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set vt_flavors {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+
+# Outline
+# The core side is fixed from the first synthesis of the frozen RTL. The
+# floorplan stage prints the side that 53% would give for the netlist it
+# reads, so a drift shows before the outline freezes.
+set utilization_target 53.0
+set core_side 203.85
+set core_margin 1.08
+
+# Power straps: width, spacing, pitch of one net and offset from the core edge
+set pdn_straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.544 0.48 21.6 2.7}
+  M8 {1.6 1.6 21.6 5.4}
+  M9 {1.6 1.6 21.6 5.4}
+}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# Scan
+set scan_chains 16
+set scan_balance 0.05
+
+# Open a stage's database with both corners and an SDC, the flow's by default
+proc load_stage {db_file {sdc_file constraints/huila_sre_flow.sdc}} {
+  global lib_dir vt_flavors macro_masters dont_use_cells platform_dir
+  global min_routing_layer max_routing_layer clock_min_layer
+
+  read_db $db_file
+
+  # Silence the kit's known Liberty notes and the second read of each
+  # typical-only macro view, which serves the fast corner
+  suppress_message STA 1212
+  suppress_message STA 1140
+  define_corners slow fast
+  foreach corner {slow fast} process {SS FF} {
+    foreach vt $vt_flavors {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+  }
+
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $clock_min_layer-$max_routing_layer
+}
