@@ -344,8 +344,10 @@ its lane is held not ready.
 Reset and the clearing sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is sampled on each rising edge. Reset resets every control
-register of the block. It does not clear the SRAMs or the base registers,
+``rst_n`` is sampled on each rising edge and reaches the logic through a
+pipeline of three registers. Reset therefore takes hold 3 cycles after
+``rst_n`` is first sampled low and ends 3 cycles after it is first sampled
+high. Reset resets every control register of the block. It does not clear the SRAMs or the base registers,
 whose contents are undefined after reset. Fires, queued events, waiting
 packets and puts not yet taken are lost.
 
@@ -357,16 +359,19 @@ high. The configuration port is ready no more than 8 cycles after
 ``rst_n`` is sampled high, and a START waits for the clearing sweep to end.
 The first START then brings each named bank to generation 1.
 
-While ``rst_n`` is low, ``evP_ready``, ``putL_valid``, ``cfg_ready``,
-``sts_valid`` and ``mbist_done`` are low. An access offered in the first
-cycle after reset waits for ready and then completes normally.
+While reset holds, ``evP_ready``, ``putL_valid``, ``cfg_ready``,
+``sts_valid``, ``mbist_done`` and ``mbist_fail`` are low, and no port takes a
+transfer. An access offered in the first cycle after ``rst_n`` rises waits
+for ready and then completes normally.
 
 Memory test
 -----------
 
 While ``mbist_mode`` is high, every functional register is held in reset,
 as if ``rst_n`` were low, and the memory test controllers own the SRAM
-inputs. Ports hold ready and valid low. When ``mbist_mode`` falls, the
+inputs. The hold takes effect 3 cycles after ``mbist_mode`` is sampled
+high, so a transfer may still complete in those cycles, and from then on
+the ports hold ready and valid low. When ``mbist_mode`` falls, the
 engine leaves reset as after ``rst_n``, with a clearing sweep. Images,
 descriptors and bases are undefined after a memory test run, and you load
 them again.
@@ -378,8 +383,10 @@ banks, and controller C the four descriptor SRAMs. Each runs March C- at
 speed on its SRAMs in parallel, with a solid and an alternating data
 background. ``mbist_done`` rises when all three have finished, within 49,999
 cycles of the start, and stays high until the next start or until
-``mbist_mode`` falls. ``mbist_fail`` bit A, B or C (0, 1, 2) is high with
-``mbist_done`` if that controller saw any read mismatch. ``rst_n`` resets the
+``mbist_mode`` falls. A start during a run begins the run again. A fall of
+``mbist_mode`` during a run ends it without ``mbist_done``. ``mbist_fail``
+bit A, B or C (0, 1, 2) is high with ``mbist_done`` if that controller saw
+any read mismatch. ``rst_n`` resets the
 controllers.
 
 Configuration stream
