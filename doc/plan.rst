@@ -241,6 +241,51 @@ A DESC packet raises ``stop`` of its lane. The lane lets the granted
 records arrive and the queued lists finish, writes the SRAM and answers
 with ``dw_done``.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the bank's rules before and beside its RTL. You
+run them with ``make model`` (Debian package ``rumur``, its C compiled with
+``-O2 -mcx16``). Each model is small enough to finish in well under a
+minute, and each is also run once with one rule broken, which it must
+reject. Neither model runs in CI.
+
+The generation model (``models/generation.m``) works on whole actions: an
+event applied, a row restored, a fire moved one place. It has one bank
+with two rows, one port, two lanes with lists of two descriptors,
+generations modulo 8 starting one short of the wrap, counts up to 2, two
+restarts, two base writes and one image write. Events arrive at offsets
+older, current, next and far from the bank generation. It checks that each
+trigger fires exactly once per iteration, that count and parked sum always
+equal what was sent for the current and next generation, that a waiting
+fire keeps its lane and list, that a put never takes a base written after
+its fire, that the generation class equals the true one across the wrap,
+and, with deadlock detection on states that have no way out, that the
+engine always drains. It leaves out cycle timing, more than one bank, the
+fire crossbar's credits, ROW reads, status, descriptor writes, the
+clearing sweep, memory test and saturation at the full 15-bit width.
+
+The first form of the restart rule let a bank sweep with no pending fire
+while a fire was held under a base-write hold. The model found a trace in
+which the held fire and the restored fire of the same row then share one
+pending bit, so one list is sent for two iterations. A restart therefore
+waits until the held set is empty as well. The trace is kept as a test
+case, and the faulty rule is the broken variant that the model run must
+reject.
+
+The pipeline model (``models/bank_pipeline.m``) follows the bank cycle by
+cycle: four port queues of depth 2, the arbiter, the read slot, both
+forwarding registers, fire queues of depth 1 per lane (so that full queues
+are reached within few events), the pending set with its lane tags and the
+drain with a wait of 2 cycles before it takes priority. It has three rows,
+two lanes and counts up to 3, five events and one ROW read. A read of a row
+that is written at the same edge returns a marked value, and the model
+fails if the update stage ever uses it. It checks that each update sees the
+newest copy of its row, that each row fires once and is delivered once, and
+that the bank never stops with work left. It leaves out generations,
+restarts, the hold, the image SRAM and the crossbars. Its broken variant
+drops the forwarding from the row being written and fails at once.
+
 Clocking
 --------
 
