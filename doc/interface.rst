@@ -321,8 +321,9 @@ Iterations
 Each bank holds an 8-bit generation. A START packet names a set of banks.
 Each named bank then restarts:
 
-1. It goes on applying events until its fire-pending set is empty.
-2. It stops taking events, lets its pipeline empty, and checks the set
+1. It goes on applying events until its fire-pending set is empty and no
+   fire is held by a base write.
+2. It stops taking events, lets its pipeline empty, and checks both sets
    again. If a fire is waiting, it resumes events and goes back to step 1.
 3. It adds 1 to its generation and sweeps rows 0 to 127 at one row per
    cycle. For each row it writes the image row with the new generation, the
