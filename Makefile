@@ -75,3 +75,29 @@ check-floorplan-bad: $(BUILD)/3_4_place.odb
 	tests/cases/expect_floorplan_failure.sh
 
 FORCE:
+
+# Testbench: one Verilator build, then one run per plusargs entry of design.json
+BENCH_DIR := build/bench
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' '// Clock gate model for simulation' \
+	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable;' '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' \
+	  'endmodule' > $(BENCH_DIR)/cells.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --build-jobs $(THREADS) --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
+	  $(BENCH_SOURCES) sim/*.sv $(BENCH_DIR)/cells.sv > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_DIR)/obj/huila_sre_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.$$name.log | tail -1); \
+	  grep -E '^FIGURE ' $(BENCH_DIR)/run.$$name.log | sed "s/^/$$name: /"; \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$failed
