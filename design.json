@@ -26,7 +26,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=restart", "+test=mbist", "+test=generations",
+                 "+test=contention", "+test=backpressure", "+test=config", "+test=reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sre_model.sv",
