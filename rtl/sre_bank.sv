@@ -175,6 +175,8 @@ module sre_bank
   logic [ROW_BITS-1:0] sweep_row;
   logic [7:0] generation;
   logic sweeping;
+  logic sweep_start;
+  logic stage_may_wait;
   logic events_open;
 
   // update stage, loaded at the edge after the arbiter cycle
@@ -184,7 +186,6 @@ module sre_bank
   logic stage_sweep;
   logic stage_clear;
   logic stage_writes;
-  logic stage_busy;
   logic [ROW_BITS-1:0] stage_row;
   logic [7:0] stage_generation;
   logic [7:0] stage_prior_generation;
@@ -229,12 +230,18 @@ module sre_bank
   logic row_request;
 
   assign stage_writes = stage_event | stage_sweep | stage_clear;
-  assign stage_busy = stage_event | stage_drain | stage_row_read | stage_sweep | stage_clear;
   assign sweeping = restart_state == RESTART_SWEEPING;
   assign events_open = ~clearing & ((restart_state == RESTART_IDLE) | (restart_state == RESTART_REQUESTED));
   assign any_pending = |pending;
   assign any_held = |held;
   assign fire_waiting = any_pending | any_held | wait_valid;
+
+  // Start the sweep in the first quiet cycle
+  // The last event may still be in the update stage. It cannot leave a
+  // waiting fire when hold is low and every fire queue has room, so the
+  // sweep issues row 0 beside it instead of waiting for it to land.
+  assign stage_may_wait = stage_event & (hold | (fire_room != '1));
+  assign sweep_start = (restart_state == RESTART_QUIESCING) & ~fire_waiting & ~stage_may_wait;
 
   // Arbiter: one read slot of the live SRAM per cycle
 
@@ -311,9 +318,9 @@ module sre_bank
   logic issue_read;
   logic [ROW_BITS-1:0] chosen_row;
 
-  assign sweep_slot = clearing | sweeping;
+  assign sweep_slot = clearing | sweeping | sweep_start;
   assign issue_clear = clearing;
-  assign issue_sweep = sweeping & ~clearing;
+  assign issue_sweep = (sweeping | sweep_start) & ~clearing;
   assign issue_row_read = ~sweep_slot & row_request;
   assign slot_free = ~sweep_slot & ~row_request;
   assign issue_drain = slot_free & drain_wanted & (drain_aged | ~event_wanted);
@@ -546,8 +553,11 @@ module sre_bank
     logic [FIRE_POINTER_BITS-1:0] write_pointer;
     logic [FIRE_POINTER_BITS-1:0] read_pointer;
 
+    // Fill the free slot in every cycle
+    // Only the pointer waits for the push, which keeps the fire decision off
+    // the enables of the entries.
     always_ff @(posedge clk) begin
-      if (fire_push[l]) begin
+      if (fire_room[l]) begin
         entry[write_pointer] <= fire_push_list;
       end
     end
@@ -661,8 +671,10 @@ module sre_bank
         end
       end
       RESTART_QUIESCING: begin
-        if (!stage_busy) begin
-          restart_state_next = fire_waiting ? RESTART_REQUESTED : RESTART_SWEEPING;
+        if (fire_waiting) begin
+          restart_state_next = RESTART_REQUESTED;
+        end else if (sweep_start) begin
+          restart_state_next = RESTART_SWEEPING;
         end
       end
       RESTART_SWEEPING: begin
@@ -692,7 +704,7 @@ module sre_bank
       if (clearing && sweep_row == LAST_ROW) begin
         clearing <= 1'b0;
       end
-      if (restart_state == RESTART_QUIESCING && restart_state_next == RESTART_SWEEPING) begin
+      if (sweep_start) begin
         generation <= generation + 1'b1;
       end
     end
