@@ -10,28 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 proc to_dbu {microns} { return [expr {round($microns * $::dbu)}] }
 proc snap {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
 
-# Report the side that the netlist would give at the target utilization
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
-    set twin [$db findMaster SDFHx1_ASAP7_75t_$vt]
-    set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-    set scan_growth [expr {$scan_growth + $twin_area - $area}]
-  }
-}
-set needed_side [expr {sqrt(($cell_area + $scan_growth + $macro_area) / ($utilization_target / 100.0))}]
-puts [format "Cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "Core side at %.0f%%: %.2f um for this netlist, %.2f um fixed" $utilization_target $needed_side $core_side]
-
 # Outline
 set die_side [expr {$core_side + 2 * $core_margin}]
 set core_low $core_margin

@@ -20,11 +20,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
 
 # Outline
-# The core side is fixed from the first synthesis of the frozen RTL. The
-# floorplan stage prints the side that 53% would give for the netlist it
-# reads, so a drift shows before the outline freezes.
+# The core side is fixed from the first synthesis of the complete RTL. The
+# synthesis summary prints the side that 53% would give for each new
+# netlist, so a drift shows before the outline freezes.
 set utilization_target 53.0
-set core_side 203.85
+# 213.33 um at the first synthesis, rounded up to whole rows and sites
+set core_side 213.57
 set core_margin 1.08
 
 # Power straps: width, spacing, pitch of one net and offset from the core edge
@@ -56,6 +57,11 @@ proc load_stage {db_file {sdc_file constraints/huila_sre_flow.sdc}} {
   # typical-only macro view, which serves the fast corner
   suppress_message STA 1212
   suppress_message STA 1140
+
+  # The kit's fast RVT SIMPLE view is a later release whose XOR and half
+  # adder arcs differ from the slow view's, and each read notes every one.
+  suppress_message STA 1111
+
   define_corners slow fast
   foreach corner {slow fast} process {SS FF} {
     foreach vt $vt_flavors {
@@ -70,7 +76,13 @@ proc load_stage {db_file {sdc_file constraints/huila_sre_flow.sdc}} {
     }
   }
 
-  read_sdc $sdc_file
+  # Stop on any warning from the constraints, so that a name that matches
+  # nothing never passes unseen
+  tee -quiet -variable ::sdc_messages [list read_sdc $sdc_file]
+  puts -nonewline $::sdc_messages
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $::sdc_messages]} {
+    error "$sdc_file: warnings while reading the constraints"
+  }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
