@@ -12,4 +12,7 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# Connect supplies
+global_connect
+
 write_db $build_dir/3_4_place.odb

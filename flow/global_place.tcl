@@ -7,4 +7,7 @@ load_stage $build_dir/2_3_scan_swap.odb
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect
+
 write_db $build_dir/3_1_global_place.odb

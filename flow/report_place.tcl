@@ -10,7 +10,7 @@ set report $report_dir/place_timing_$mode.rpt
 set slow [sta::find_scene slow]
 set wns [sta::worst_slack_scene $slow max]
 set tns [sta::total_negative_slack_scene_cmd $slow max]
-set summary [format "%s slow: WNS %.1f ps, TNS %.1f ps" $mode [expr {min(0.0, $wns) * 1e12}] [expr {$tns * 1e12}]]
+set summary [format "%s at the slow corner: worst setup slack %.1f ps, TNS %.1f ps" $mode [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
 puts $summary
 set stream [open $report w]
 puts $stream $summary
