@@ -59,7 +59,13 @@ module huila_sre
 
   // Reset pipeline
   logic rst_n_south;
-  logic mbist_mode_q;
+  logic [1:0] mbist_mode_q;
+  logic [2:0] mbist_start_q;
+
+  // Switch the SRAM test muxes in the cycle that the functional reset takes
+  // hold, so that no functional read sees test data. The start is delayed
+  // by as much, so that a controller never drives an SRAM before its mux.
+  logic mbist_select;
   logic func_rst_n;
   logic rst_n_ports;
   logic rst_n_cfg;
@@ -74,12 +80,14 @@ module huila_sre
     .rst_n_out(rst_n_south)
   );
 
-  // hold functional logic in reset while memory test owns the SRAMs
+  // Hold functional logic in reset while memory test owns the SRAMs
   always_ff @(posedge clk) begin
-    mbist_mode_q <= mbist_mode;
+    mbist_mode_q <= {mbist_mode_q[0], mbist_mode};
+    mbist_start_q <= {mbist_start_q[1:0], mbist_start};
+    mbist_select <= mbist_mode_q[1];
   end
 
-  assign func_rst_n = rst_n_south & ~mbist_mode_q;
+  assign func_rst_n = rst_n_south & ~mbist_mode_q[1];
 
   sre_reset_pipe u_reset_ports (
     .clk(clk),
@@ -197,7 +205,7 @@ module huila_sre
     .clk(clk),
     .rst_n(rst_n_test),
     .mbist_mode(mbist_mode),
-    .mbist_start(mbist_start),
+    .mbist_start(mbist_start_q[2]),
     .done(mbist_unit_done[0]),
     .fail(mbist_fail[0]),
     .bist_addr(bist_addr_a),
@@ -212,7 +220,7 @@ module huila_sre
     .clk(clk),
     .rst_n(rst_n_test),
     .mbist_mode(mbist_mode),
-    .mbist_start(mbist_start),
+    .mbist_start(mbist_start_q[2]),
     .done(mbist_unit_done[1]),
     .fail(mbist_fail[1]),
     .bist_addr(bist_addr_b),
@@ -227,7 +235,7 @@ module huila_sre
     .clk(clk),
     .rst_n(rst_n_test),
     .mbist_mode(mbist_mode),
-    .mbist_start(mbist_start),
+    .mbist_start(mbist_start_q[2]),
     .done(mbist_unit_done[2]),
     .fail(mbist_fail[2]),
     .bist_addr(bist_addr_c),
@@ -290,7 +298,7 @@ module huila_sre
       .clk(clk),
       .rst_n(rst_n_bank[b]),
       .scan_en(scan_en),
-      .mbist_mode(mbist_mode),
+      .mbist_mode(mbist_select),
       .ev_push(bank_push[b]),
       .ev_data(bank_data),
       .ev_full(bank_full[b]),
@@ -381,7 +389,7 @@ module huila_sre
       .clk(clk),
       .rst_n(rst_n_lane[l]),
       .scan_en(scan_en),
-      .mbist_mode(mbist_mode),
+      .mbist_mode(mbist_select),
       .push(lane_push[l]),
       .list(lane_list[l]),
       .pop(lane_pop[l]),
