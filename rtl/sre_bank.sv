@@ -223,7 +223,6 @@ module sre_bank
   // drain candidates, one per lane
   logic [NUM_LANES-1:0] candidate_valid;
   logic [NUM_LANES-1:0][ROW_BITS-1:0] candidate_row;
-  logic [NUM_LANES-1:0] drained_last;
 
   // requests
   logic request_open;
@@ -269,8 +268,7 @@ module sre_bank
 
   // Pick a drain lane round-robin
   // A lane's queue must keep room for the fire that the update stage may
-  // push before the drain lands. The candidate of a lane that drained in the
-  // last cycle still shows the drained row, so that lane waits one cycle.
+  // push before the drain lands.
   logic [NUM_LANES-1:0] drain_room;
   logic [NUM_LANES-1:0] drain_ready;
   logic [NUM_LANES-1:0] drain_upper;
@@ -291,7 +289,7 @@ module sre_bank
                          | ((fire_count[l] == FIRE_COUNT_BITS'(FIRE_QUEUE_DEPTH - 1)) & ~stage_may_push);
   end
 
-  assign drain_ready = candidate_valid & drain_room & ~drained_last;
+  assign drain_ready = candidate_valid & drain_room;
   assign drain_upper = drain_ready & drain_above_last;
   assign drain_pick_from = (drain_upper != '0) ? drain_upper : drain_ready;
   assign drain_grant = drain_pick_from & (~drain_pick_from + 1'b1);
@@ -344,7 +342,6 @@ module sre_bank
     if (!rst_n) begin
       port_above_last <= '0;
       drain_above_last <= '0;
-      drained_last <= '0;
       drain_wait <= '0;
     end else begin
       if (issue_event) begin
@@ -353,7 +350,6 @@ module sre_bank
       if (issue_drain) begin
         drain_above_last <= ~((drain_grant << 1) - 1'b1);
       end
-      drained_last <= drain_grant & {NUM_LANES{issue_drain}};
       if (issue_drain | ~drain_wanted) begin
         drain_wait <= '0;
       end else if (!drain_aged) begin
@@ -626,27 +622,50 @@ module sre_bank
     end
   end
 
-  // Find the lowest pending row of each lane
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_candidate
-    logic [NUM_ROWS-1:0] lane_mask;
-    logic [ROW_BITS:0] lowest;
+  // Find the lowest pending row of one lane per cycle
+  // The lanes are scanned in turn, so one encoder serves all four. A drain
+  // uses up its lane's candidate, and a scan taken in the cycle of a drain
+  // on the same lane may still show the drained row, so it is discarded.
+  // A valid candidate therefore always names a pending row.
+  logic [LANE_BITS-1:0] scan_lane;
+  logic [NUM_ROWS-1:0] scan_mask;
+  logic [ROW_BITS:0] lowest;
 
-    for (genvar r = 0; r < NUM_ROWS; r++) begin : g_mask
-      assign lane_mask[r] = pending[r] & (pending_lane[r] == LANE_BITS'(l));
+  for (genvar r = 0; r < NUM_ROWS; r++) begin : g_scan
+    assign scan_mask[r] = pending[r] & (pending_lane[r] == scan_lane);
+  end
+
+  assign lowest = lowest_row(scan_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_lane <= '0;
+    end else begin
+      scan_lane <= scan_lane + 1'b1;
     end
+  end
 
-    assign lowest = lowest_row(lane_mask);
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_candidate
+    logic scanned;
+    logic used;
+
+    assign scanned = scan_lane == LANE_BITS'(l);
+    assign used = issue_drain & drain_grant[l];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         candidate_valid[l] <= 1'b0;
+      end else if (scanned) begin
+        candidate_valid[l] <= lowest[ROW_BITS] & ~used;
       end else begin
-        candidate_valid[l] <= lowest[ROW_BITS];
+        candidate_valid[l] <= candidate_valid[l] & ~used;
       end
     end
 
     always_ff @(posedge clk) begin
-      candidate_row[l] <= lowest[ROW_BITS-1:0];
+      if (scanned) begin
+        candidate_row[l] <= lowest[ROW_BITS-1:0];
+      end
     end
   end
 
