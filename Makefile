@@ -16,23 +16,30 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 ORFS_WORK := $(abspath $(BUILD))/orfs
-export SYNTH_ODB := $(ORFS_WORK)/results/asap7/huila_sre/base/1_synth.odb
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/huila_sre/base
+export SYNTH_ODB := $(ORFS_RESULTS)/1_synth.odb
+OPENROAD := /usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -exit -no_init -threads $(THREADS)
 STAMP := flow/stamp.sh
+SDC_COMMON := constraints/huila_sre_common.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad FORCE
-all: place
+.PHONY: all synth floorplan place ci-place check-floorplan check-floorplan-bad check-place-bad FORCE
+all: synth place
 
 # Synthesis
 $(BUILD)/synth.sha: FORCE
-	@$(STAMP) $@ flow/config.mk flow/stamp.sh constraints/huila_sre_flow.sdc constraints/huila_sre_common.sdc $(RTL) -- "$(DONT_USE)"
+	@$(STAMP) $@ flow/config.mk flow/stamp.sh constraints/huila_sre_flow.sdc $(SDC_COMMON) $(RTL) -- "$(DONT_USE)"
 
 $(SYNTH_ODB): $(BUILD)/synth.sha
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 
-synth: $(SYNTH_ODB)
+$(BUILD)/reports/synth_summary.txt: $(SYNTH_ODB) flow/report_synth.tcl
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/report_synth.tcl 2>&1 | tee $(BUILD)/logs/report_synth.log
+
+synth: $(SYNTH_ODB) $(BUILD)/reports/synth_summary.txt
 
 # Project stages, each reading the previous database
 # Stage name, script, previous stage
@@ -47,7 +54,7 @@ STAGES := \
 
 define stage
 $(BUILD)/$(1).sha: $(BUILD)/$(3).sha FORCE
-	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc constraints/huila_sre_common.sdc
+	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON)
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha | $(if $(filter synth,$(3)),$(SYNTH_ODB),$(BUILD)/$(3).odb)
 	@mkdir -p $(BUILD)/logs
@@ -59,20 +66,38 @@ floorplan: $(BUILD)/2_3_scan_swap.odb
 
 # Placed timing at the slow corner in the functional and memory test modes
 $(BUILD)/place_timing_%.sha: $(BUILD)/3_4_place.sha FORCE
-	@$(STAMP) $@ $(BUILD)/3_4_place.sha flow/report_place.tcl flow/settings.tcl constraints/huila_sre_$*.sdc constraints/huila_sre_common.sdc
+	@$(STAMP) $@ $(BUILD)/3_4_place.sha flow/report_place.tcl flow/settings.tcl constraints/huila_sre_$*.sdc $(SDC_COMMON)
 
 $(BUILD)/reports/place_timing_%.rpt: $(BUILD)/place_timing_%.sha | $(BUILD)/3_4_place.odb
 	MODE=$* $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(BUILD)/logs/place_timing_$*.log
 
 place: $(BUILD)/reports/place_timing_func.rpt $(BUILD)/reports/place_timing_mbist.rpt
 
+.PRECIOUS: $(BUILD)/place_timing_%.sha
+
+# Continuous integration: through global placement and scan stitching, then
+# every mode's constraints, endpoints, macros and supplies on that database
+CI_DB := $(BUILD)/3_2_scan_stitch.odb
+
+ci-place: $(BUILD)/reports/synth_summary.txt $(CI_DB)
+	@failed=0; \
+	for mode in func mbist shift; do \
+	  PLACED_DB=$(CI_DB) MODE=$$mode $(OPENROAD) scripts/check_place.tcl > $(BUILD)/logs/check_place_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(Checking|PASS|FAIL|PLACE|Error)' $(BUILD)/logs/check_place_$$mode.log; \
+	done; \
+	exit $$failed
+
 # Floorplan and scan check, and its run on a faulty database that must fail
-check-floorplan: $(BUILD)/3_4_place.odb
-	FLOORPLAN_DB=$(BUILD)/2_3_scan_swap.odb PLACED_DB=$(BUILD)/3_4_place.odb \
+check-floorplan: $(CI_DB)
+	FLOORPLAN_DB=$(BUILD)/2_3_scan_swap.odb PLACED_DB=$(CI_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(BUILD)/3_4_place.odb
-	tests/cases/expect_floorplan_failure.sh
+check-floorplan-bad: $(CI_DB)
+	PLACED_DB=$(CI_DB) tests/cases/expect_floorplan_failure.sh
+
+# The placed design check on faulty constraints and databases, which must fail
+check-place-bad: $(CI_DB)
+	PLACED_DB=$(CI_DB) tests/cases/expect_place_failure.sh
 
 FORCE:
 
@@ -101,3 +126,15 @@ bench:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	exit $$failed
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	MODEL_DIR=build/models THREADS=$(THREADS) scripts/run_models.sh
+
+# Layout picture of the placed design
+.PHONY: picture
+picture: $(BUILD)/3_4_place.odb
+	PICTURE_DB=$(BUILD)/3_4_place.odb PICTURE_DUMP=$(BUILD)/reports/place_shapes.txt \
+	  openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/reports/place_shapes.txt $(BUILD)/reports/place.png
