@@ -1,0 +1,31 @@
+Runs of huila-sre
+=================
+
+Each row is one flow run that decided something. Slack is the worst setup
+slack at the slow corner in ``func`` and ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Banks
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Core side (um)
+     - Cells
+   * - `01 <01_first_place.rst>`_
+     - 3a27a9f
+     - 8
+     - detailed placement
+     - -7.3
+     - -7.3
+     - not run
+     - not run
+     - not run
+     - 203.85
+     - 96,080
