@@ -165,19 +165,21 @@ failed on it as well. The plan has been changed for each.
      - The bank stops taking events, lets its pipeline empty and then
        checks the fire-pending set. If a fire waits, it resumes events and
        tries again.
-     - Testbench run of the review cases: a restart while lane 0's queues
-       are full and ``put0_ready`` is low, with a row reaching its
-       threshold in the pipeline and a parked sum that reaches the next
-       threshold. Two lists leave, one for each iteration.
+     - ``+test=restart``: a restart of bank 0 while lane 0 is not ready
+       and its fires wait, with rows reaching their threshold in the
+       pipeline and parked sums that reach the next threshold. Every list
+       leaves once for each iteration. The generation model checks the
+       rule, and also found that a fire held by a base write must block
+       the sweep. Passes at commit a3319f7.
    * - R15
      - A waiting fire read its list pointer from the image, which the host
        may already have loaded for the next iteration.
      - serious
      - The drain reads the live row through a read slot, with forwarding,
        and takes a slot from events after 8 cycles of waiting.
-     - Testbench run of the review cases: a fire that waits after a new
-       image with another list pointer is loaded sends the old pointer's
-       list.
+     - ``+test=restart`` (a new image loaded while fires wait behind lane
+       0) and ``+test=config`` (an IMAGE write during an iteration changes
+       only the next restore). Both pass at commit a3319f7.
    * - R16
      - Fires waiting in the fire-pending set when a base write arrived
        were sent later with the new base.
@@ -185,18 +187,21 @@ failed on it as well. The plan has been changed for each.
      - Fires made while a base write waits go to a held set of their own.
        The write waits until the pending sets and the fire path are empty,
        and the held fires then join the pending set.
-     - Testbench run of the review cases: a fire waiting when a BASE
-       write arrives carries the old base, and a fire from an event
-       accepted after the write carries the new one.
+     - ``+test=config``: a base write during a walk that uses the slot,
+       a base write with fires waiting behind a blocked lane 0, and a
+       START followed by a BASE write that holds a fire. Passes at commit
+       a3319f7.
    * - R17
      - After memory test, fires left in the queues and pending sets
        resumed and sent puts read from test patterns.
      - serious
      - Every functional register is held in reset while ``mbist_mode`` is
        high, and the clearing sweep runs when it falls.
-     - Testbench run of the review cases: memory test entered while lane 0
-       holds fires and a bank has waiting fires. No put leaves until the
-       host reloads and starts.
+     - ``+test=mbist``: memory test entered in mid-traffic with lane 0
+       blocked. It failed first, because the SRAM test muxes switched with
+       the pin while the functional logic ran three more cycles, and a put
+       left with a descriptor read from test data. The muxes now switch
+       with the functional reset. Passes at commit a3319f7.
    * - R18
      - A drain in plain row order let one busy lane idle the other three.
        After a restore of many rows the engine sent about one put per
@@ -204,7 +209,8 @@ failed on it as well. The plan has been changed for each.
      - serious
      - Each pending row records its lane, and the drain takes the lanes in
        turn, only those whose queue has room.
-     - Testbench run of the review cases: eight banks with rows 0 to 31 on
-       lane 0, 32 to 63 on lane 1 and so on, all at threshold at the
-       restore. About four puts leave per cycle while draining, and with
-       ``put0_ready`` low the fires of lanes 1 to 3 still leave.
+     - ``+test=backpressure``: eight banks with rows 0 to 31 on lane 0,
+       32 to 63 on lane 1 and so on, 1,024 rows restored at threshold and
+       drained, then again with ``put0_ready`` low. At commit a3319f7 it
+       sent 4,096 puts in 1,027 cycles while draining, and 976 puts on
+       each of lanes 1 to 3 in 976 cycles with lane 0 blocked.
