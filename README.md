@@ -15,12 +15,12 @@ tree, routing, GDS and the whole sign-off run have not been done yet.
 
 | Target | Goal | Measured | Commit, run |
 |---|---|---|---|
-| Events per cycle | 4.0 | 4.000 | 3d713f6, testbench `+test=workload` |
-| Puts per cycle | 4.0 | 4.000 | 3d713f6, testbench `+test=workload` |
-| Event to put, idle engine | at most 10 cycles | 7 | 3d713f6, testbench `+test=latency` |
-| Restart | at most 128 cycles | 130 (port view, open) | 3d713f6, testbench `+test=restart` |
-| Memory test | under 49,999 cycles, no fail | 5,129, no fail | 3d713f6, testbench `+test=mbist` |
-| Testbench | BENCH PASS in every run | 9 of 9 runs pass | 3d713f6 |
+| Events per cycle | 4.0 | 4.000 | a3319f7, testbench `+test=workload` |
+| Puts per cycle | 4.0 | 4.000 | a3319f7, testbench `+test=workload` |
+| Event to put, idle engine | at most 10 cycles | 7 | a3319f7, testbench `+test=latency` |
+| Restart | at most 128 cycles | 130 (port view, open) | a3319f7, testbench `+test=restart` |
+| Memory test | under 49,999 cycles, no fail | 5,129, no fail | a3319f7, testbench `+test=mbist` |
+| Testbench | BENCH PASS in every run | 9 of 9 runs pass | a3319f7 |
 | Cells | about 50,000 | 96,080 (open) | 3a27a9f, run 01 |
 | SLVT share of cells | at most 28% | 15.3% at synthesis | 3a27a9f, run 01 |
 | Placed worst setup slack, SS, `func` | at least -0.06 ns | -7.3 ps | 3a27a9f, run 01 |
@@ -28,9 +28,20 @@ tree, routing, GDS and the whole sign-off run have not been done yet.
 | Utilization at floorplan | 53% | about 58% in run 01; side fixed from synthesis since | bf02748 |
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
-The testbench figures come from a Verilator build of the RTL at 3d713f6 with
-the testbench as it stood in the working tree. Open items, each with its
-figure, are listed in `signoff/pending` and `tb/pending`.
+The testbench figures come from one Verilator build of commit a3319f7, each
+test run on its own. Open items that a sign-off check
+judges are listed in `signoff/pending`. Besides those, these are open:
+
+- The cell count is 96,080 at eight banks against the plan's 50,000, and
+  the bank count has not yet been set from it. Six banks, the nearest count
+  in range, is estimated at about 79,000 cells from the banks' share of
+  flip-flops.
+- The placement after the core side was fixed from synthesis (213.57 um)
+  has not been recorded, and no global route has been run.
+- Mutants are not yet run in CI, and `.ci/run` has not yet been run end to
+  end, so its time is not known.
+- Clock tree, routing, GDS, hand-off views and the whole sign-off run have
+  not been done.
 
 ## Tools
 
