@@ -67,25 +67,39 @@ module sre_bank
   } restart_state_t;
 
   // Saturating add of two 15-bit fields
+  // The upper seven bits are added for both carries and selected by the
+  // carry of the lower eight. Synthesis sees the SRAM data arrive at the edge
+  // and would otherwise build a ripple chain here.
   function automatic logic [14:0] saturating_add(input logic [14:0] base, input logic [14:0] addend);
-    logic [15:0] sum;
-    sum = {1'b0, base} + {1'b0, addend};
-    return sum[15] ? '1 : sum[14:0];
+    logic [8:0] low;
+    logic [7:0] high_without_carry;
+    logic [7:0] high_with_carry;
+    logic [7:0] high;
+    low = {1'b0, base[7:0]} + {1'b0, addend[7:0]};
+    high_without_carry = {1'b0, base[14:8]} + {1'b0, addend[14:8]};
+    high_with_carry = {1'b0, base[14:8]} + {1'b0, addend[14:8]} + 8'd1;
+    high = low[8] ? high_with_carry : high_without_carry;
+    return high[7] ? '1 : {high[6:0], low[7:0]};
   endfunction
 
   // Test base + addend >= threshold without waiting for the sum
   // The three operands are reduced in carry-save form first, so the compare
-  // needs one carry chain in parallel with the add. A sum that saturates
-  // reaches every threshold, which matches the saturated count.
+  // needs one carry chain in parallel with the add, split like the add. A sum
+  // that saturates reaches every threshold, which matches the saturated count.
   function automatic logic reaches(input logic [14:0] base, input logic [14:0] addend,
                                    input logic [14:0] threshold);
     logic [14:0] inverse;
     logic [14:0] partial;
     logic [15:0] carry;
+    logic low_carry;
+    logic [8:0] high;
     inverse = ~threshold;
     partial = base ^ addend ^ inverse;
     carry = {(base & addend) | (base & inverse) | (addend & inverse), 1'b0};
-    return (17'(partial) + 17'(carry) + 17'd1) >= 17'h08000;
+    // base + addend - threshold + 2**15 = partial + carry + 1
+    low_carry = ({1'b0, partial[7:0]} + {1'b0, carry[7:0]} + 9'd1) >= 9'd256;
+    high = {2'b0, partial[14:8]} + {1'b0, carry[15:8]};
+    return low_carry ? (high >= 9'd127) : (high >= 9'd128);
   endfunction
 
   // Find the lowest set row of a mask, as a binary tree
@@ -240,7 +254,8 @@ module sre_bank
   // waiting fire when hold is low and every fire queue has room, so the
   // sweep issues row 0 beside it instead of waiting for it to land.
   assign stage_may_wait = stage_event & (hold | (fire_room != '1));
-  assign sweep_start = (restart_state == RESTART_QUIESCING) & ~fire_waiting & ~stage_may_wait;
+  assign sweep_start = ((restart_state == RESTART_REQUESTED) | (restart_state == RESTART_QUIESCING))
+                     & ~fire_waiting & ~stage_may_wait;
 
   // Arbiter: one read slot of the live SRAM per cycle
 
@@ -350,7 +365,8 @@ module sre_bank
       if (issue_drain) begin
         drain_above_last <= ~((drain_grant << 1) - 1'b1);
       end
-      if (issue_drain | ~drain_wanted) begin
+      // a sweep owns every slot, so the drain only starts waiting after it
+      if (issue_drain | ~drain_wanted | sweep_slot) begin
         drain_wait <= '0;
       end else if (!drain_aged) begin
         drain_wait <= drain_wait + 1'b1;
@@ -685,7 +701,9 @@ module sre_bank
         end
       end
       RESTART_REQUESTED: begin
-        if (!fire_waiting) begin
+        if (sweep_start) begin
+          restart_state_next = RESTART_SWEEPING;
+        end else if (!fire_waiting) begin
           restart_state_next = RESTART_QUIESCING;
         end
       end
