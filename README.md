@@ -15,12 +15,12 @@ tree, routing, GDS and the whole sign-off run have not been done yet.
 
 | Target | Goal | Measured | Commit, run |
 |---|---|---|---|
-| Events per cycle | 4.0 | 4.000 | a3319f7, testbench `+test=workload` |
-| Puts per cycle | 4.0 | 4.000 | a3319f7, testbench `+test=workload` |
-| Event to put, idle engine | at most 10 cycles | 7 | a3319f7, testbench `+test=latency` |
-| Restart | at most 128 cycles | 130 (port view, open) | a3319f7, testbench `+test=restart` |
-| Memory test | under 49,999 cycles, no fail | 5,129, no fail | a3319f7, testbench `+test=mbist` |
-| Testbench | BENCH PASS in every run | 9 of 9 runs pass | a3319f7 |
+| Events per cycle | 4.0 | 4.000 | 84969bd, testbench `+test=workload` |
+| Puts per cycle | 4.0 | 4.000 | 84969bd, testbench `+test=workload` |
+| Event to put, idle engine | at most 10 cycles | 7 | 84969bd, testbench `+test=latency` |
+| Restart | at most 128 cycles | 128 | 84969bd, testbench `+test=restart` |
+| Memory test | under 49,999 cycles, no fail | 5,128, no fail | 84969bd, testbench `+test=mbist` |
+| Testbench | BENCH PASS in every run | 9 of 9 runs pass | 84969bd |
 | Cells | about 50,000 | 96,080 (open) | 3a27a9f, run 01 |
 | SLVT share of cells | at most 28% | 15.3% at synthesis | 3a27a9f, run 01 |
 | Placed worst setup slack, SS, `func` | at least -0.06 ns | -7.3 ps | 3a27a9f, run 01 |
@@ -28,7 +28,7 @@ tree, routing, GDS and the whole sign-off run have not been done yet.
 | Utilization at floorplan | 53% | about 58% in run 01; side fixed from synthesis since | bf02748 |
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
-The testbench figures come from one Verilator build of commit a3319f7, each
+The testbench figures come from one Verilator build of commit 84969bd, each
 test run on its own. Open items that a sign-off check
 judges are listed in `signoff/pending`. Besides those, these are open:
 
