@@ -7,7 +7,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 BUILD ?= build/huila_sre
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME THREADS
+TIMING_DRIVEN ?= 1
+export FLOW_HOME THREADS TIMING_DRIVEN
 export BUILD_DIR := $(BUILD)
 
 # The platform overwrites DONT_USE_CELLS, so synthesis gets it on the command line.
@@ -54,11 +55,12 @@ STAGES := \
 
 define stage
 $(BUILD)/$(1).sha: $(BUILD)/$(3).sha FORCE
-	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON)
+	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON) \
+	  -- $(if $(filter 3_1_global_place,$(1)),"timing_driven=$$(TIMING_DRIVEN)")
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha | $(if $(filter synth,$(3)),$(SYNTH_ODB),$(BUILD)/$(3).odb)
 	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	TIMING_DRIVEN=$$(TIMING_DRIVEN) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 $(foreach entry,$(STAGES),$(eval $(call stage,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))))
 
@@ -75,10 +77,12 @@ place: $(BUILD)/reports/place_timing_func.rpt $(BUILD)/reports/place_timing_mbis
 
 .PRECIOUS: $(BUILD)/place_timing_%.sha
 
-# Continuous integration: through global placement and scan stitching, then
-# every mode's constraints, endpoints, macros and supplies on that database
+# Continuous integration: through global placement (without its timing-driven
+# rounds) and scan stitching, then every mode's constraints, endpoints,
+# macros and supplies on that database
 CI_DB := $(BUILD)/3_2_scan_stitch.odb
 
+ci-place: TIMING_DRIVEN = 0
 ci-place: $(BUILD)/reports/synth_summary.txt $(CI_DB)
 	@failed=0; \
 	for mode in func mbist shift; do \
@@ -113,7 +117,7 @@ bench:
 	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
 	  '  logic enable;' '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' \
 	  'endmodule' > $(BENCH_DIR)/cells.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --output-split 20000 \
 	  --build-jobs $(THREADS) --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
 	  $(BENCH_SOURCES) sim/*.sv $(BENCH_DIR)/cells.sv > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
 	@failed=0; \
