@@ -819,6 +819,16 @@ module sre_bank
     end
   end
 
+  // Check the queue contracts
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_event_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(ev_push[p] && ev_full[p]));
+  end
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_fire_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(fire_push[l] && !fire_room[l]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(fire_pop[l] && !fire_valid[l]));
+  end
+
   // Answer with a row or the status word
   logic [63:0] status_word;
 
