@@ -92,15 +92,17 @@ ci-place: $(BUILD)/reports/synth_summary.txt $(CI_DB)
 	exit $$failed
 
 # Floorplan and scan check, and its run on a faulty database that must fail
-check-floorplan: $(CI_DB)
+# The checks read the database that ci-place left and never rebuild it, so
+# that they judge exactly what CI placed.
+check-floorplan:
 	FLOORPLAN_DB=$(BUILD)/2_3_scan_swap.odb PLACED_DB=$(CI_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(CI_DB)
+check-floorplan-bad:
 	PLACED_DB=$(CI_DB) tests/cases/expect_floorplan_failure.sh
 
 # The placed design check on faulty constraints and databases, which must fail
-check-place-bad: $(CI_DB)
+check-place-bad:
 	PLACED_DB=$(CI_DB) tests/cases/expect_place_failure.sh
 
 FORCE:
@@ -117,8 +119,8 @@ bench:
 	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
 	  '  logic enable;' '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' \
 	  'endmodule' > $(BENCH_DIR)/cells.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --output-split 20000 \
-	  --build-jobs $(THREADS) --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
+	  --build-jobs $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
 	  $(BENCH_SOURCES) sim/*.sv $(BENCH_DIR)/cells.sv > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
 	@failed=0; \
 	while read -r args; do \

@@ -20,12 +20,13 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
 
 # Outline
-# The core side is fixed from the first synthesis of the complete RTL. The
-# synthesis summary prints the side that 53% would give for each new
-# netlist, so a drift shows before the outline freezes.
+# The core side follows the synthesis of the complete RTL until the RTL
+# freezes, and is fixed from then on. The synthesis summary prints the side
+# that 53% would give for each new netlist, so a drift shows.
 set utilization_target 53.0
-# 213.33 um at the first synthesis, rounded up to whole rows and sites
-set core_side 213.57
+# 211.15 um at the synthesis of the complete RTL, rounded up to whole rows
+# and sites
+set core_side 211.41
 set core_margin 1.08
 
 # Power straps: width, spacing, pitch of one net and offset from the core edge
