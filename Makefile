@@ -107,7 +107,9 @@ check-place-bad:
 
 FORCE:
 
-# Testbench: one Verilator build, then one run per plusargs entry of design.json
+# Testbench: one Verilator build, then one run per plusargs entry of design.json.
+# The C++ is compiled at -O0 because the test sequence becomes one coroutine of
+# about 200,000 lines, which takes over ten minutes at -O1.
 BENCH_DIR := build/bench
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -119,9 +121,11 @@ bench:
 	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
 	  '  logic enable;' '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' \
 	  'endmodule' > $(BENCH_DIR)/cells.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
-	  --build-jobs $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --output-groups $(THREADS) --output-split-cfuncs 1000 --top-module huila_sre_tb -Mdir $(BENCH_DIR)/obj -o huila_sre_tb \
 	  $(BENCH_SOURCES) sim/*.sv $(BENCH_DIR)/cells.sv > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vhuila_sre_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1 || \
+	  (tail -20 $(BENCH_DIR)/build.log; false)
 	@failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
