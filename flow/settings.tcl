@@ -24,9 +24,9 @@ set tie_low_master TIELOx1_ASAP7_75t_L
 # freezes, and is fixed from then on. The synthesis summary prints the side
 # that 53% would give for each new netlist, so a drift shows.
 set utilization_target 53.0
-# 211.15 um at the synthesis of the complete RTL, rounded up to whole rows
-# and sites
-set core_side 211.41
+# 194.38 um at the synthesis with six banks, rounded up to whole rows and
+# sites
+set core_side 194.40
 set core_margin 1.08
 
 # Power straps: width, spacing, pitch of one net and offset from the core edge

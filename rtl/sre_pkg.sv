@@ -3,7 +3,7 @@
 package sre_pkg;
 
   // Sizes
-  localparam int NUM_BANKS = 8;
+  localparam int NUM_BANKS = 6;
   localparam int NUM_PORTS = 4;
   localparam int NUM_LANES = 4;
   localparam int NUM_ROWS = 128;

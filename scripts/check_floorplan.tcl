@@ -115,6 +115,15 @@ foreach inst [$block getInsts] {
 verdict keepout_empty [expr {[llength $intruders] == 0}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
 
 # Check macro orientations, with each pin edge facing its channel
+# Each bank has a live and an image SRAM, and each of the four lanes a
+# descriptor SRAM.
+set package [open rtl/sre_pkg.sv]
+set package_text [read $package]
+close $package
+if {![regexp {localparam int NUM_BANKS = (\d+);} $package_text -> num_banks]} {
+  error "NUM_BANKS not found in rtl/sre_pkg.sv"
+}
+set expected_macros [expr {2 * $num_banks + 4}]
 set wrong {}
 set macros 0
 foreach inst [$block getInsts] {
@@ -133,8 +142,8 @@ foreach inst [$block getInsts] {
   }
   if {$orient ni $expected || ![$inst isFixed]} { lappend wrong "$name $orient" }
 }
-verdict macro_orientation [expr {$macros == 20 && [llength $wrong] == 0}] \
-  "$macros macros, [llength $wrong] misoriented or unfixed [lrange $wrong 0 3]"
+verdict macro_orientation [expr {$macros == $expected_macros && [llength $wrong] == 0}] \
+  "$macros macros of $expected_macros, [llength $wrong] misoriented or unfixed [lrange $wrong 0 3]"
 
 # Check pin sides by interface
 set misplaced {}
