@@ -57,7 +57,7 @@ The project needs these tools on the PATH:
 
 The test command, which `.ci/run` calls:
 
-    signoff run signoff/huila_sre.toml --only lock,design,bench
+    signoff run signoff/huila_sre.toml --only lock,design,bench,mutants
 
 Other targets:
 
