@@ -29,3 +29,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - not run
      - 203.85
      - 96,080
+   * - `02 <02_six_banks_place.rst>`_
+     - b25ff7b
+     - 6
+     - detailed placement
+     - +17.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 194.40
+     - 71,942
