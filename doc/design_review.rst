@@ -80,9 +80,10 @@ Findings
      - serious
      - The fire-pending set replaces the room rule, so a bank keeps taking
        events. A walk ends after 256 descriptors and counts a list error.
-     - Testbench run on back-pressure: ``put0_ready`` low for 1,000 cycles
-       while lanes 1 to 3 keep their rate, and an unterminated list that
-       ends in a list error.
+     - ``+test=backpressure``: ``put0_ready`` low for 1,000 cycles under
+       four events a cycle, with lanes 1 to 3 at one put a cycle while they
+       have lists, and unterminated lists on every lane, each ending in a
+       list error.
    * - R7
      - With ``mbist_mode`` raised in mid-traffic, the walkers read March
        patterns as descriptors and sent puts, and events updated rows under
@@ -108,8 +109,11 @@ Findings
        bank row needs over 215 um of height.
      - serious
      - Two rows serve 6 to 8 banks. Any other count gets a new arrangement
-       whose fit the plan shows before the outline freezes.
-     - The floorplan run at the chosen count, and the fit in the plan.
+       whose fit the plan shows before the outline freezes. The trial
+       synthesis chose six banks, in two rows of three.
+     - Run 02, the floorplan check at six banks: gaps of 34.83 um between
+       tile columns and a south band of 20.20 um at a side of 194.40 um,
+       52.99% utilization with scan flip-flops, and the fit in the plan.
    * - R10
      - 324 put pins over a 20 um lane channel need about 31 um at one pin
        on every second M5 track.
@@ -123,7 +127,8 @@ Findings
        ``SDFHx1`` adds about 800 um\ :sup:`2`.
      - minor
      - Utilization is taken with the scan flip-flops counted.
-     - The floorplan check of utilization on the floorplan database.
+     - The floorplan check of utilization on the floorplan database
+       (52.99% in run 02).
    * - R12
      - During a restart of some banks, events for a sweeping bank fill its
        queues and then hold their ports, so other banks lose up to 128
@@ -131,8 +136,8 @@ Findings
      - minor
      - None in hardware. A restart of every bank is the normal case, and
        the interface specification states the effect.
-     - Testbench run of the review cases: a masked restart in which every
-       event is applied.
+     - ``+test=restart``: a masked restart of banks 0 to 3 in mid-traffic,
+       in which every event is applied.
    * - R13
      - A counter row holds one threshold and one list, while "next
        threshold" could be read as several triggers on one counter.
@@ -209,8 +214,11 @@ failed on it as well. The plan has been changed for each.
      - serious
      - Each pending row records its lane, and the drain takes the lanes in
        turn, only those whose queue has room.
-     - ``+test=backpressure``: eight banks with rows 0 to 31 on lane 0,
-       32 to 63 on lane 1 and so on, 1,024 rows restored at threshold and
-       drained, then again with ``put0_ready`` low. At commit a3319f7 it
-       sent 4,096 puts in 1,027 cycles while draining, and 976 puts on
-       each of lanes 1 to 3 in 976 cycles with lane 0 blocked.
+     - ``+test=backpressure``: six banks with rows 0 to 31 on lane 0,
+       32 to 63 on lane 1 and so on, 768 rows restored at threshold and
+       drained at 3.9 puts a cycle or more, then again with ``put0_ready``
+       low, when lanes 1 to 3 must drain while the 192 lists of lane 0
+       wait. Two more restores turn the lanes by two and three. At commit
+       fb14c85 it sent 3,072 puts in 771 cycles while draining, and lanes
+       1 to 3 sent 752, 753 and 753 puts in as many cycles with lane 0
+       blocked.

@@ -13,7 +13,7 @@ status over the configuration stream.
 This document gives everything that is seen at the ports: the port list, the
 word formats, the configuration packets, the status words, and the outcome,
 or that the order is free, wherever requests meet on one address or
-resource. ``NUM_BANKS`` is 8 in this release, so the engine holds 1,024
+resource. ``NUM_BANKS`` is 6 in this release, so the engine holds 768
 counters.
 
 Ports
@@ -379,16 +379,15 @@ them again.
 
 With ``mbist_mode`` high, a rising ``mbist_start`` (sampled low, then high)
 starts a run of all three controllers. Controller A tests the live and image
-SRAMs of banks 0 to ``NUM_BANKS``/2-1, controller B those of the other
-banks, and controller C the four descriptor SRAMs. Each runs March C- at
-speed on its SRAMs in parallel, with a solid and an alternating data
-background. ``mbist_done`` rises when all three have finished, within 49,999
-cycles of the start, and stays high until the next start or until
-``mbist_mode`` falls. A start during a run begins the run again. A fall of
-``mbist_mode`` during a run ends it without ``mbist_done``. ``mbist_fail``
-bit A, B or C (0, 1, 2) is high with ``mbist_done`` if that controller saw
-any read mismatch. ``rst_n`` resets the
-controllers.
+SRAMs of banks 0 to 2, controller B those of banks 3 to 5, and controller C
+the four descriptor SRAMs. Each runs March C- at speed on its SRAMs in
+parallel, with a solid and an alternating data background. ``mbist_done``
+rises when all three have finished, within 49,999 cycles of the start, and
+stays high until the next start or until ``mbist_mode`` falls. A start
+during a run begins the run again. A fall of ``mbist_mode`` during a run
+ends it without ``mbist_done``. ``mbist_fail`` bit A, B or C (0, 1, 2) is
+high with ``mbist_done`` if that controller saw any read mismatch. ``rst_n``
+resets the controllers.
 
 Configuration stream
 --------------------
@@ -435,17 +434,26 @@ completed, so ``cfg_ready`` may stay low for some cycles.
      - ROW
      - bank 51:48, row 38:32
      - none
-     - Returns the live counter row on ``sts_data``
+     - Returns the live counter row on ``sts_data`` if the bank is below
+       ``NUM_BANKS``
 
 Header bits that the table does not name are ignored. A header with any
 other opcode is dropped and counted in the bad-packet counter, and the words
-after it are read as headers. An IMAGE or ROW packet for a bank of
-``NUM_BANKS`` or more is counted in the same counter and does nothing, but
-its data words are consumed. Mask bits of START at ``NUM_BANKS`` and above
+after it are read as headers. Mask bits of START at ``NUM_BANKS`` and above
 are ignored.
 
-STATUS and ROW put exactly one word on the status port. The decoder takes no
-further header until that word has been transferred.
+A STATUS packet puts exactly one word on the status port, and so does a ROW
+packet for a bank below ``NUM_BANKS``. The decoder takes no further header
+until that word has been transferred.
+
+A bank number of ``NUM_BANKS`` or more in an IMAGE or ROW header counts as
+a bad header in the bad-packet counter. Such an IMAGE packet writes
+nothing, but its data word is consumed. Such a ROW packet returns no status
+word, and the next header is taken at once, so you must not wait for a
+reply to it. A STATUS packet for the word of a bank of ``NUM_BANKS`` or
+more (0x16 to 0x1F with six banks) is not a bad header. It returns one word
+that reads as 0, like every other word that the status table does not
+list.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -520,7 +528,8 @@ The statistics counters are 16 bits wide and wrap. Reset clears them.
      - Events dropped for a bank number out of range
    * - 0x01
      - 31:16
-     - Configuration headers dropped
+     - Bad headers: unknown opcodes, and IMAGE or ROW headers for a bank
+       number out of range
    * - 0x02
      - 63:0
      - List errors of lanes 0 to 3, 16 bits each, lane 0 in bits 15:0

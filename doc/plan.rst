@@ -2,20 +2,21 @@ Plan of huila-sre
 =================
 
 huila-sre is one flat block, ``huila_sre``, built in ASAP7 with one clock,
-``clk``, at 800 MHz and one synchronous active-low reset, ``rst_n``. About
-50,000 standard cells and 20 SRAM macros replay a compiled collective
-schedule. Counting events enter on four ports at the west edge and update
-the counters of ``NUM_BANKS`` counter banks. A counter that reaches its
-threshold fires, and the fire crosses the die to one of four issue lanes
-along the north edge. The lane walks a list of descriptors, rebinds each
-local address from a common base register file and sends the put at the
-north edge. The host loads the schedule and starts each iteration over the
-configuration stream at the south edge.
+``clk``, at 800 MHz and one synchronous active-low reset, ``rst_n``. It
+replays a compiled collective schedule with 72,742 standard cells (the
+synthesis of run 02) and 16 SRAM macros. Counting events enter on four
+ports at the west edge and update the counters of ``NUM_BANKS`` counter
+banks. A counter that reaches its threshold fires, and the fire crosses the
+die to one of four issue lanes along the north edge. The lane walks a list
+of descriptors, rebinds each local address from a common base register file
+and sends the put at the north edge. The host loads the schedule and starts
+each iteration over the configuration stream at the south edge.
 
 You will find the ports, word formats, packets and the outcome wherever
 requests meet in the interface specification. They are not repeated here.
-``NUM_BANKS`` is 8, and the figures below are for 8 banks unless a section
-says otherwise.
+``NUM_BANKS`` is 6, so the engine holds 768 counters (6 banks of 128) in
+12 bank SRAMs, and the four descriptor SRAMs make 16 macros in all. The
+section on the bank count explains the choice.
 
 Units
 -----
@@ -71,12 +72,12 @@ Units
      - 3,000
    * - ``sre_mbist``
      - 3
-     - March C- controllers: A for banks 0 to ``NUM_BANKS``/2-1, B for the
-       other banks, C for the descriptor SRAMs
+     - March C- controllers: A for banks 0 to 2, B for banks 3 to 5, C for
+       the descriptor SRAMs
      - Event spine (A), south band (B), base column (C)
      - 5,800 with the SRAM input muxes
    * - SRAM wrappers
-     - 20
+     - 16
      - ``sre_sram_tp128x64`` (live counters, ``fakeregfile_128x64``),
        ``sre_sram_sp128x64`` (counter image, ``fakeram7_128x64``),
        ``sre_sram_sp256x128`` (descriptors, ``fakeram_256x128``)
@@ -88,9 +89,11 @@ Units
      - Each region, south band
      - 500
 
-The estimates add up to about 52,000 cells, of which 11,000 to 15,000 are
-flip-flops. The outline below is taken at 50,000 cells and at both
-flip-flop counts. The first synthesis replaces the figures in this table.
+At six banks the estimates add up to about 46,000 cells, of which 11,000
+to 15,000 are flip-flops, and the channel widths below are sized from them.
+The synthesis of run 02 has 72,742 cells with 13,386 flip-flops. Most of
+the difference is in the banks, at about 6,600 cells each with their event
+queues. The outline is sized from that synthesis.
 
 Each SRAM wrapper holds exactly one 2:1 mux level on each macro input,
 selected by ``mbist_mode``, and nothing on read data. Functional and
@@ -290,7 +293,7 @@ Clocking
 --------
 
 The block has one clock. ``clk`` enters at the centre of the south edge,
-and the tree is built from that pin for the registers only. The 28 SRAM
+and the tree is built from that pin for the registers only. The 22 SRAM
 clock pins (two on each live SRAM, one on each other macro) are
 disconnected before the tree is built and then hung on the nearest leaf
 net of the register tree. Each SRAM is then clocked with the registers
@@ -388,51 +391,40 @@ Outline
 The die is square. Its side comes from 53% utilization over the core
 area, counting the macros and the standard cells with the scan flip-flops
 that the floorplan stage swaps in. ``SDFHx1`` takes 0.365 um\ :sup:`2`
-against 0.292 um\ :sup:`2` for ``DFFHQNx1``, and the other cells are taken
-at 0.079 um\ :sup:`2` on average. The keep-out counts as core area. The
-core sits 1.08 um (four rows) inside the die on every side.
+against 0.292 um\ :sup:`2` for ``DFFHQNx1``. The keep-out counts as core
+area. The core sits 1.08 um (four rows) inside the die on every side. The
+areas below are those of the synthesis summary of run 02.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 70 30
 
-   * - Item (um\ :sup:`2`)
-     - 11,000 flip-flops
-     - 15,000 flip-flops
-   * - 8 ``fakeregfile_128x64``, 8.36 x 33.60 um
-     - 2,247
-     - 2,247
-   * - 8 ``fakeram7_128x64``, 16.72 x 21.60 um
-     - 2,889
-     - 2,889
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 6 ``fakeregfile_128x64``, 8.36 x 33.60 um
+     - 1,685.4
+   * - 6 ``fakeram7_128x64``, 16.72 x 21.60 um
+     - 2,166.9
    * - 4 ``fakeram_256x128``, 16.72 x 84.00 um
-     - 5,618
-     - 5,618
-   * - Flip-flops as ``SDFHx1`` (the swap adds 802 and 1,094)
-     - 4,010
-     - 5,468
-   * - Other cells (39,000 and 35,000)
-     - 3,092
-     - 2,776
+     - 5,617.9
+   * - 72,742 standard cells as synthesized
+     - 9,578.4
+   * - Scan swap of 13,386 flip-flops to ``SDFHx1``
+     - 975.8
    * - Core at 53%
-     - 33,692
-     - 35,844
-   * - Core side (um)
-     - 183.6
-     - 189.3
-   * - Die side (um)
-     - 185.7
-     - 191.5
-   * - Measured at the first synthesis
-     - see runs/
-     - see runs/
+     - 37,781.9
+   * - Core side
+     - 194.38 um, fixed at 194.40 um
+   * - Die side
+     - 196.56 um
 
-Without the keep-out the lower case reads 53.9%. The outline is fixed at
-RTL freeze from the measured cell area with the scan swap. To recompute
-this table, the channel widths, the fit and the budgets from measured
-counts, run ``scripts/plan_figures.py --cells N --flops F`` with
-``FLOW_HOME`` set. It reads the macro sizes, pins and track pitches from
-the kit, and the tables in this section come from its output.
+The side is rounded up to a whole number of rows (720) and sites (3,600).
+The core is then 37,791.4 um\ :sup:`2`, and the floorplan check of run 02
+reads 52.99% with the scan flip-flops counted. Without the 572
+um\ :sup:`2` of keep-out inside the core it would read 53.8%. The side
+follows the synthesis of the complete RTL until RTL freeze and is fixed
+from then on. The synthesis summary prints the side that 53% gives for
+each new netlist, so that a drift shows.
 
 Arrangement
 ~~~~~~~~~~~
@@ -446,9 +438,9 @@ Arrangement
    |      |       |      | BIST C     |      |       |      |            |
    +------+-------+------+------------+------+-------+------+------------+
    | fire spine                fire crossbar                             |
-   |  [ I | b0 | L ]   [ I | b1 | L ]   [ I | b2 | L ]   [ I | b3 | L ]  |
+   |  [ I | b0 | L ]            [ I | b1 | L ]            [ I | b2 | L ] |
  ev  event spine: event ports and crossbar, event queues, BIST A         |
-   |  [ I | b4 | L ]   [ I | b5 | L ]   [ I | b6 | L ]   [ I | b7 | L ]  |
+   |  [ I | b3 | L ]            [ I | b4 | L ]            [ I | b5 | L ] |
    | south band: configuration, status, BIST B, reset, clock root        |
    +---------------------------------------------------------------------+
    south edge: scan pairs along the edge, cfg, clk, rst_n, sts, mbist
@@ -469,13 +461,15 @@ channel.
   SRAM (L, R0). Both SRAMs sit at the south end of the tile, so their read
   data (the lowest 9 um of each macro) and write data (the next 9.5 um)
   face each other across the channel. The 12.0 x 16.72 um pocket above the
-  image SRAM belongs to the channel. Banks 0 to 3 form the upper row,
-  nearest the lanes, and banks 4 to 7 the lower row, west to east.
+  image SRAM belongs to the channel. Banks 0 to 2 form the upper row,
+  nearest the lanes, and banks 3 to 5 the lower row, west to east. Wide
+  gaps separate the three tile columns.
 - The event spine runs between the bank rows. It holds the event ports
   and crossbar at its west end, the event queues of each bank beside its
-  tile, and controller A.
+  tile, and controller A, which tests the upper row.
 - The south band holds the configuration decoder and status return,
-  controller B, the first reset stages and the clock root.
+  controller B, which tests the lower row, the first reset stages and the
+  clock root.
 - The keep-out is the 25 x 25 um square at the north-east corner of the
   die. It is a placement blockage and a routing blockage on M1 to M7, so
   only M8 and M9 cross it.
@@ -486,22 +480,25 @@ Channel widths
 ~~~~~~~~~~~~~~
 
 Each channel is sized by the wires that must run along it and by the
-cells that it must hold. Buses between regions are counted from the unit
-interfaces at the busiest cut of the channel. The logic in the channel is
-estimated with Rent's rule, T = t B\ :sup:`p` (Toward Fast and Accurate
-Architecture Exploration in a Hardware/Software Codesign Flow, section
-3.2), with t = 4 terminals per cell. The exponent is not assumed. It is
-solved from the terminals that the interfaces give each channel (SRAM
-pins, buses and ports), and comes out between 0.62 and 0.72. For a layout
-in two dimensions the mean connection length grows as N\ :sup:`p-1/2` cell
-pitches (Connectivity Models for Optoelectronic Computing Systems, section
-1, with the coefficient taken as one). The cell pitch is the root of the
-mean cell area over a local density of 0.6. Every cell input makes one
-connection (3N for N cells), and half of the local wire runs along the
-channel. The hierarchical model on which these estimates rest came out
-about a factor of two off measured lengths (Toward Fast and Accurate
-Architecture Exploration in a Hardware/Software Codesign Flow, section
-3.3), which is why only half of each track is counted as usable.
+cells that it must hold. The widths were set before the first synthesis,
+so they rest on the unit estimates with 11,000 and 15,000 flip-flops, and
+the table gives the needs at six banks. Buses between regions are counted
+from the unit interfaces at the busiest cut of the channel. The logic in the
+channel is estimated with Rent's rule, T = t B\ :sup:`p` (Toward Fast and
+Accurate Architecture Exploration in a Hardware/Software Codesign Flow,
+section 3.2), with t = 4 terminals per cell. The exponent is not assumed.
+It is solved from the terminals that the interfaces give each channel
+(SRAM pins, buses and ports), and comes out between 0.58 and 0.69. For a
+layout in two dimensions the mean connection length grows as
+N\ :sup:`p-1/2` cell pitches (Connectivity Models for Optoelectronic
+Computing Systems, section 1, with the coefficient taken as one). The cell
+pitch is the root of the mean cell area over a local density of 0.6. Every
+cell input makes one connection (3N for N cells), and half of the local
+wire runs along the channel. The hierarchical model on which these
+estimates rest came out about a factor of two off measured lengths
+(Toward Fast and Accurate Architecture Exploration in a Hardware/Software
+Codesign Flow, section 3.3), which is why only half of each track is
+counted as usable.
 
 The track pitches come from the kit's technology LEF and the platform's
 track grid: 25.9 tracks per um on M2, 27.8 on M3, 20.8 on M4 and M5, and
@@ -510,9 +507,12 @@ to the crossing layers, pin access and detours. A bus that runs along a
 spine is counted on M4 and M6 only, because M2 and M3 are too resistive
 over 100 um. The area width holds the channel's cells at a density of 0.6,
 which leaves room for the 8 to 24% of area that repair and the clock tree
-add on this kit,
-plus five hold buffers for each SRAM input (the macros need 50 ps of
-hold).
+add on this kit, plus five hold buffers for each SRAM input (the macros
+need 50 ps of hold).
+
+The table is printed by ``scripts/plan_figures.py --banks 6`` with
+``FLOW_HOME`` set. It reads the macro sizes, pins and track pitches from
+the kit.
 
 .. list-table::
    :header-rows: 1
@@ -549,34 +549,34 @@ hold).
      - 14.0 to 16.0
      - 20.0
    * - Event spine
-     - 8,341
-     - 1,176
-     - 0.63
-     - 1.6 to 1.7
-     - 217
-     - 107 to 112
-     - 11.9
-     - 10.8 to 12.1
+     - 6,741
+     - 921
+     - 0.62
+     - 1.4 to 1.5
+     - 199
+     - 78 to 81
+     - 10.9
+     - 9.0 to 10.1
      - 12.5
    * - Fire spine
      - 1,500
-     - 368
-     - 0.62
-     - 1.2
-     - 184
-     - 14 to 15
-     - 10.1
-     - 1.9 to 2.2
+     - 288
+     - 0.58
+     - 0.9 to 1.0
+     - 144
+     - 12
+     - 7.9
+     - 2.0 to 2.3
      - 10.5
    * - South band
      - 4,841
-     - 1,731
-     - 0.72
-     - 3.0 to 3.3
+     - 1,445
+     - 0.69
+     - 2.5 to 2.7
      - 154
-     - 120 to 125
-     - 8.8 to 8.9
-     - 6.2 to 7.0
+     - 104 to 108
+     - 8.4
+     - 6.5 to 7.3
      - The rest
 
 Ranges run from 11,000 to 15,000 flip-flops. The bus wires are these:
@@ -590,107 +590,102 @@ Ranges run from 11,000 to 15,000 flip-flops. The bus wires are these:
   address and enables of each SRAM (20) and the test bus (15). The put
   outputs run north over the SRAMs on M5 and M7, outside the channel.
 - Event spine, at its west end: the four heads broadcast (4 x 33), push
-  and full for every bank and port (64), and controller A's bus and fail
-  bits (21).
-- Fire spine, at its centre: the fire interfaces of four banks (4 x 40)
+  and full for every bank and port (48), and controller A's bus and fail
+  bits (19).
+- Fire spine, at its centre: the fire interfaces of three banks (3 x 40)
   and the links of two lanes (2 x 12).
 - South band: the selected bank response (64), the request bus (74) and
-  status bits (16). The eight response buses drop into the band beside
+  status bits (16). The six response buses drop into the band beside
   their tile columns, and the response mux runs along it.
 
 Each channel is drawn at its widest need over both counts, rounded up to
 0.5 um. The lane channels need 16 um but are drawn at 20 um, because the
 lane row has width to spare. Each pair then spans 53.4 um, which spreads
 its 324 put pins, and the rebind path, the tightest in the block, gets
-room for larger cells. The spare width of the bank rows goes into the
-three gaps between tile columns.
+room for larger cells. The spines are drawn wider than they need, 12.5 um
+for events and 10.5 um for fires against 10.9 and 7.9 um. The spare width
+of the bank rows goes into the two gaps between tile columns, and the
+spare height into the south band. The synthesis of run 02 has 72,742
+cells against the 46,000 of the estimate, and run 02 placed them in these
+channels, the gaps, the base column and the south band.
 
 Traffic that crosses the bank rows runs north and south on M5 and M7,
 over the SRAMs and through the gaps. The upper row is crossed by the fire
 interfaces of the lower row and the configuration buses of the lanes and
-base registers (about 410 wires), and the lower row also by the
-configuration buses of the upper row (about 820). Across the width of the
-die that uses 12% and 25% of the usable M5 and M7 tracks.
+base registers (about 370 wires), and the lower row also by the
+configuration buses of the upper row (about 680). Across the 194.40 um
+width of the core that uses 10% and 19% of the usable M5 and M7 tracks.
 
 Fit
 ~~~
 
+The fit is taken at the side of run 02, 194.40 um, with the drawn widths.
+The floorplan stage derives the gaps and the south band from the macro
+masters and prints them (``Bank tile gaps 34.83 um, south band 20.20 um``
+in run 02). It stops when a gap falls below 2.0 um or the south band
+below 8.8 um.
+
 .. list-table:: Vertical, north to south (um)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 70 30
 
    * - Band
-     - Side 183.6
-     - Side 189.3
+     - Height
    * - Lane row (descriptor SRAMs)
-     - 84.0
      - 84.0
    * - Fire spine
      - 10.5
-     - 10.5
-   * - Upper bank row
-     - 33.6
+   * - Upper bank row, banks 0 to 2
      - 33.6
    * - Event spine
      - 12.5
-     - 12.5
-   * - Lower bank row
+   * - Lower bank row, banks 3 to 5
      - 33.6
-     - 33.6
-   * - South band, needs 8.8 and 8.9
-     - 9.4
-     - 15.1
+   * - South band, needs 8.4
+     - 20.2
 
 .. list-table:: Horizontal, west to east (um)
    :header-rows: 1
-   :widths: 46 12 14 14 14
+   :widths: 52 14 20 14
 
    * - Row
      - Fixed
-     - Left at 183.6
-     - Left at 189.3
+     - Left
      - Needed
-   * - Bank rows: west column 4.0, four tiles of 39.58 (16.72 + 14.5 +
-       8.36), east margin 2.0, then three gaps
-     - 164.3
-     - 6.4 a gap
-     - 8.3 a gap
+   * - Bank rows: west column 4.0, three tiles of 39.58 (16.72 + 14.5 +
+       8.36), east margin 2.0, then two gaps
+     - 124.7
+     - 69.7, or 34.83 a gap
      - 2.0 a gap
    * - Lane row: 2.0, D0, lane channel 20, D1, base column, D2, lane
        channel 20, D3, 2.0, keep-out 23.9 inside the core
      - 134.8
-     - 48.8 for the base column
-     - 54.5
-     - 32.0 and 37.1
+     - 59.6 for the base column
+     - 32.0 to 37.1
 
-The block fits in both axes at the plan's estimate, with a core of about
-184 um. The south band has the least margin, 0.6 um at the lower count,
-and the first synthesis settles it. The upper bank row starts 94.5 um
-below the north edge of the core, so the banks stay clear of the
-keep-out.
+The block fits in both axes. The south band has 11.8 um more than it needs,
+and each gap between tile columns is 34.83 um wide. The east descriptor
+pair ends 2.0 um west of the keep-out (D3 ends at x = 169.54 um of the die
+and the keep-out begins at 171.56 um). The upper bank row starts 94.5 um
+below the north edge of the core, 70.6 um below the keep-out, so the banks
+stay clear of it.
 
-Other bank counts
-~~~~~~~~~~~~~~~~~
+Bank count
+~~~~~~~~~~
 
-``NUM_BANKS`` is set within 6 to 10 after the trial synthesis, to come
-nearest to 50,000 cells, and a bank with its queues and its share of the
-crossbars is about 3,900 cells. Seven banks use the arrangement above
-with the east tile of the lower row left out.
+The specification plans eight banks and accepts 6 to 10 once the trial
+synthesis gives the area. ``NUM_BANKS`` is the count in that range whose
+synthesis comes nearest 50,000 cells. At eight banks the synthesis gave
+88,381 cells (commit 7e2c2d4), and a bank with its event queues is about
+6,600 cells, so six banks, the smallest count accepted, come nearest.
+Commit b25ff7b sets ``NUM_BANKS`` to 6, and run 02 gives 72,742 cells. No
+count in range reaches 50,000, because the queue and pending-state
+contracts fix about 1,460 flip-flops a bank.
 
-Six banks use two rows of three tiles. The rule picks six only when the
-measured banks are larger than estimated, so the side then comes from
-about 50,000 measured cells with 12 bank SRAMs, 176.8 to 182.8 um. The
-spines narrow to 11.0 um (event) and 8.0 um (fire), which leaves the south
-band 6.6 to 12.6 um against a need of 8.4. The bank rows keep about 52 um
-to spare, so the configuration decoder and controller B move into the east
-end of the bank rows, with the south-edge groups below them. The south
-band then holds only the first reset stages, the clock root and the pin
-escape.
-
-Nine or ten banks do not fit. Five tiles in a row need 203.9 um against a
-side of 186.8 to 192.5 um, and a third bank row needs about 229 um of
-height. For either count the arrangement is drawn again and its fit is
-shown here before the outline freezes.
+Two rows serve 6 to 8 banks. Nine or ten banks would need five tiles in a
+row (203.9 um of fixed width) or a third bank row, so either count would
+need a new arrangement, with its fit shown here before the outline
+freezes.
 
 Pins
 ~~~~
@@ -770,8 +765,7 @@ data lands 240 ps after the macro's clock, and its inputs need 50 ps of
 setup. A logic level is 45 ps, the mean of x1 gates of the kit's SS LVT
 library at a fanout of about three. A buffered wire on M4 to M7 costs
 0.55 ps per um (``BUFx12`` every 100 um). Distances come from the fit
-above at the lower count. At the larger side no slack moves by more than
-6 ps.
+above, at the side of run 02.
 
 .. list-table::
    :header-rows: 1
@@ -792,10 +786,10 @@ above at the lower count. At the larger side no slack moves by more than
    * - Port register to bank queue (0 to 1)
      - Bank decode and full, then ``head_take`` back to the port: full mux
        by bank, take, load enable fanout
-     - 164
+     - 175
      - 10
-     - 728
-     - 522
+     - 734
+     - 516
    * - Arbiter to live SRAM address (1 to 2)
      - Priority and round robin, row address mux, test mux
      - 20
@@ -811,16 +805,16 @@ above at the lower count. At the larger side no slack moves by more than
      - 243
    * - Fire queue to spine station (3 to 4)
      - Round-robin grant with credits, record mux, pop back to the bank
-     - 275 there and back
+     - 286 there and back
      - 8
-     - 698
-     - 552
+     - 704
+     - 546
    * - Spine station to lane queue (4 to 5)
      - Write decode and enable
-     - 61
+     - 67
      - 4
-     - 385
-     - 865
+     - 389
+     - 862
    * - Descriptor to next descriptor address (6 to 7)
      - Last flag, next-address select, test mux
      - 80
@@ -830,10 +824,10 @@ above at the lower count. At the larger side no slack moves by more than
    * - Descriptor to rebind to put register (6 to 7)
      - Slot decode and fanout, 32:1 base mux, 64-bit add (26-bit add and
        carry select on 38 bits), put or skid select
-     - 82
+     - 93
      - 17
-     - 1,191
-     - 59
+     - 1,197
+     - 53
    * - Put register to put port (7), 500 ps outside
      - Output buffer
      - 66
@@ -861,7 +855,9 @@ margin at LVT. The flow may use SLVT on its slot decode, base mux and
 adder within the limit of 28% SLVT cells. If that is not enough, a rebind
 register after the base mux moves the first put to edge 8, inside the
 bound of 10, and the latency table of the interface specification changes
-with it.
+with it. After placement in run 02 the rebind path is still the worst.
+With an ideal clock at the slow corner, that of lane 1 has 17.6 ps of
+setup slack in ``func`` (1,173.8 ps of arrival).
 
 The descriptor SRAM's read data leave the lowest 37 um of the macro and
 its address pins sit near the top, so the walker loop carries 80 um of
@@ -922,12 +918,12 @@ above and adds to it.
 
 The macros draw the specification's estimates: 2.5 mW for each
 ``fakeregfile_128x64``, 1.5 mW for each ``fakeram7_128x64`` and 3.0 mW for
-each ``fakeram_256x128``, 44 mW in all. The logic is estimated at 20 mW
+each ``fakeram_256x128``, 36 mW in all. The logic is estimated at 20 mW
 (about 1 fJ per flip-flop clock in the kit's TT Liberty, and switching at
 800 MHz) until the workload run gives its figure. The densest region is a
-bank tile column, 5.1 mW over 44 x 33.6 um, or 4.9 uA/um\ :sup:`2`. Each
-level below is loaded evenly and fed at both ends of its span by the level
-above.
+bank tile column, 5.1 mW over 62.8 x 33.6 um at the side of run 02, or
+3.5 uA/um\ :sup:`2`. Each level below is loaded evenly and fed at both ends
+of its span by the level above.
 
 .. list-table::
    :header-rows: 1
@@ -938,27 +934,27 @@ above.
      - Drop (mV)
    * - M1 and M2 followpins
      - 5.4
-     - 0.3
+     - 0.2
    * - M5 straps
      - 5.4
-     - 0.4
+     - 0.3
    * - M6 straps
      - 21.6
-     - 2.0
+     - 1.4
    * - M7 straps
      - 21.6
-     - 4.5
+     - 3.2
    * - M8 straps
      - 21.6
-     - 1.5
+     - 1.1
    * - Sum, as if the worst points coincided
      -
-     - 8.8 of 21
+     - 6.2 of 21
 
 Sheet resistances are the platform's layer values (1.27, 0.83, 0.46, 0.38
 and 0.40 ohm per square on M1, M2, M5, M6 and M7) and 0.4 ohm per square on
 M8, as sign-off reads the top layers. Via stacks and the macros' own pins
-are left out, and they have the remaining 12 mV.
+are left out, and they have the remaining 14.8 mV.
 
 Scan
 ----
@@ -968,9 +964,10 @@ Every flip-flop is a scan flip-flop. The floorplan stage swaps each
 ``scan_replace`` fails on ASAP7. The stitch after global placement orders
 them into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes
 the i-th sixteenth of the flip-flops counted from west to east and runs
-north and back, so both of its ends lie near its pins. At the estimate
-the chains hold 688 to 938 flip-flops, and they differ by at most one,
-well within 5%. A shift at 100 MHz takes 6.9 to 9.4 us per load.
+north and back, so both of its ends lie near its pins. In run 02 the 16
+chains cover all 13,386 scan flip-flops with 836 to 837 each, 0.12%
+apart against the limit of 5%. A shift at 100 MHz then takes 8.4 us per
+load.
 
 ``SDFHx1`` has only a QN output, so each stage inverts. The scan shift
 simulation expects ``scan_out[i]`` to follow ``scan_in[i]`` after the
@@ -994,11 +991,11 @@ once with a solid background and once with an alternating one.
      - Placed
      - Operations
    * - A
-     - Live and image SRAMs of banks 0 to 3
+     - Live and image SRAMs of banks 0 to 2, the upper row
      - Event spine
      - 2,560
    * - B
-     - Live and image SRAMs of banks 4 to 7
+     - Live and image SRAMs of banks 3 to 5, the lower row
      - South band
      - 2,560
    * - C
