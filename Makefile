@@ -23,8 +23,8 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -exit -no_init 
 STAMP := flow/stamp.sh
 SDC_COMMON := constraints/huila_sre_common.sdc
 
-.PHONY: all synth floorplan place ci-place check-floorplan check-floorplan-bad check-place-bad FORCE
-all: synth place
+.PHONY: all synth floorplan place cts global_route route ci-place check-floorplan check-floorplan-bad check-place-bad FORCE
+all: synth place route
 
 # Synthesis
 $(BUILD)/synth.sha: FORCE
@@ -51,7 +51,12 @@ STAGES := \
   3_1_global_place:global_place:2_3_scan_swap \
   3_2_scan_stitch:scan_stitch:3_1_global_place \
   3_3_repair:repair:3_2_scan_stitch \
-  3_4_place:detail_place:3_3_repair
+  3_4_place:detail_place:3_3_repair \
+  4_1_cts:cts:3_4_place \
+  5_1_global_route:global_route:4_1_cts \
+  5_2_detail_route:detail_route:5_1_global_route \
+  5_3_eco:eco:5_2_detail_route \
+  final:fill:5_3_eco
 
 define stage
 $(BUILD)/$(1).sha: $(BUILD)/$(3).sha FORCE
@@ -65,6 +70,9 @@ endef
 $(foreach entry,$(STAGES),$(eval $(call stage,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))))
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
+cts: $(BUILD)/4_1_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/final.odb
 
 # Placed timing at the slow corner in the functional and memory test modes
 $(BUILD)/place_timing_%.sha: $(BUILD)/3_4_place.sha FORCE
@@ -104,6 +112,109 @@ check-floorplan-bad:
 # The placed design check on faulty constraints and databases, which must fail
 check-place-bad:
 	PLACED_DB=$(CI_DB) tests/cases/expect_place_failure.sh
+
+# Hand-off views from the routed database
+FINAL_ODB := $(BUILD)/final.odb
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func mbist shift
+VIEWS := $(VIEWS_DIR)/huila_sre.gds $(VIEWS_DIR)/huila_sre.lef \
+  $(VIEWS_DIR)/huila_sre.v $(VIEWS_DIR)/huila_sre_pg.v $(VIEWS_DIR)/huila_sre.spef \
+  $(VIEWS_DIR)/huila_sre_SS.lib $(VIEWS_DIR)/huila_sre_FF.lib \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/huila_sre_$(mode).sdc) \
+  $(VIEWS_DIR)/huila_sre_scan_chains.txt $(VIEWS_DIR)/huila_sre_mbist.txt
+
+.PHONY: views
+views: $(VIEWS)
+
+# Layout: stream the database and merge the kit's cell layouts
+$(BUILD)/final.gds: $(FINAL_ODB) flow/finish_gds.py
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f 'elapsed %e s, peak %M KB' $(PYTHON_EXE) flow/finish_gds.py $(FINAL_ODB) $@ 2>&1 | tee $(BUILD)/logs/final_gds.log
+
+$(VIEWS_DIR)/huila_sre.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Netlists, abstract and parasitics, in one session
+$(VIEWS_DIR)/huila_sre.v $(VIEWS_DIR)/huila_sre_pg.v $(VIEWS_DIR)/huila_sre.lef $(VIEWS_DIR)/huila_sre.spef &: \
+    $(FINAL_ODB) flow/write_views.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+# Liberty at each corner, each in a session with only that corner's libraries
+$(VIEWS_DIR)/huila_sre_SS.lib: $(VIEWS_DIR)/huila_sre.spef flow/write_timing_view.tcl flow/settings.tcl \
+    constraints/huila_sre_views.sdc constraints/huila_sre_flow.sdc $(SDC_COMMON)
+	CORNER=slow $(OPENROAD) flow/write_timing_view.tcl 2>&1 | tee $(BUILD)/logs/view_SS.log
+
+$(VIEWS_DIR)/huila_sre_FF.lib: $(VIEWS_DIR)/huila_sre.spef flow/write_timing_view.tcl flow/settings.tcl \
+    constraints/huila_sre_views.sdc constraints/huila_sre_flow.sdc $(SDC_COMMON)
+	CORNER=fast $(OPENROAD) flow/write_timing_view.tcl 2>&1 | tee $(BUILD)/logs/view_FF.log
+
+# Constraints of each mode as OpenSTA reads them at the slow corner
+$(VIEWS_DIR)/huila_sre_%.sdc: $(VIEWS_DIR)/huila_sre.spef flow/write_timing_view.tcl flow/settings.tcl \
+    constraints/huila_sre_%.sdc $(SDC_COMMON)
+	CORNER=slow MODE=$* $(OPENROAD) flow/write_timing_view.tcl 2>&1 | tee $(BUILD)/logs/view_$*_sdc.log
+
+# Scan chains and memory test controllers, traced in the database
+$(VIEWS_DIR)/huila_sre_scan_chains.txt: $(FINAL_ODB) scripts/describe_scan.tcl flow/settings.tcl
+	$(OPENROAD) scripts/describe_scan.tcl 2>&1 | tee $(BUILD)/logs/describe_scan.log
+
+$(VIEWS_DIR)/huila_sre_mbist.txt: $(FINAL_ODB) scripts/describe_bist.tcl flow/settings.tcl
+	$(OPENROAD) scripts/describe_bist.tcl 2>&1 | tee $(BUILD)/logs/describe_bist.log
+
+# Full sign-off: rebuild from clean to GDS, run signoff, then the project's
+# own checks. Every step runs even after a failure, and the target fails if
+# any did. It takes hours and stays out of CI.
+# OWN_CHECKS lists the project's own scripts that signoff does not cover.
+OWN_CHECKS := check-floorplan-final scan-sim four-state-netlist clock-report
+
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD) build/bench build/signoff_full
+	$(MAKE) $(BUILD)/final.gds views
+	@failed=0; \
+	signoff run signoff/huila_sre.toml --out build/signoff_full || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# Scan shift simulation through every chain, and four-state simulation after
+# reset on the RTL and on the netlist that the scan simulation writes
+SIM_DIR := build/simwork
+SCAN_DB ?= $(BUILD)/final.odb
+export SIM_DIR
+
+.PHONY: scan-sim scan-sim-bad four-state four-state-netlist four-state-bad
+scan-sim: | $(SCAN_DB)
+	scripts/scan_shift_sim.sh --db $(SCAN_DB)
+
+scan-sim-bad: scan-sim
+	tests/cases/expect_scan_shift_failure.sh
+
+four-state:
+	scripts/four_state_sim.sh
+
+four-state-netlist: scan-sim
+	scripts/four_state_sim.sh --netlist $(SIM_DIR)/scan/huila_sre.v
+
+four-state-bad:
+	tests/cases/expect_four_state_failure.sh
+
+# Clock skew and insertion delay at each corner, on the extracted final database
+.PHONY: clock-report check-floorplan-final
+clock-report: $(VIEWS_DIR)/huila_sre.spef
+	@for corner in slow fast; do \
+	  CLOCK_DB=$(FINAL_ODB) SPEF=$(VIEWS_DIR)/huila_sre.spef CORNER=$$corner $(OPENROAD) scripts/report_clock.tcl \
+	    > $(BUILD)/logs/clock_$$corner.log 2>&1 || exit 1; \
+	  grep '^CLOCK' $(BUILD)/logs/clock_$$corner.log; \
+	done
+
+# The floorplan and scan targets on the final database
+check-floorplan-final:
+	FLOORPLAN_DB=$(BUILD)/2_3_scan_swap.odb PLACED_DB=$(FINAL_ODB) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:
 

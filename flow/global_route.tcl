@@ -1,0 +1,43 @@
+# huila_sre global route
+
+source flow/settings.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/4_1_cts.odb
+
+# Reserve part of each layer for the detailed router
+# M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more
+# room than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Route, and stop on overflow instead of handing a congested map on
+pin_access
+global_route -congestion_report_file $report_dir/congestion_grt.rpt -congestion_iterations 100 -verbose
+
+# Repair against the routed wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+# Legalize the new cells and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_repair.rpt
+global_connect
+
+# Break long wires on a gate by jumping layers
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/antennas_grt.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $build_dir/5_1_global_route.odb
