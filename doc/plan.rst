@@ -293,12 +293,25 @@ Clocking
 --------
 
 The block has one clock. ``clk`` enters at the centre of the south edge,
-and the tree is built from that pin for the registers only. The 22 SRAM
-clock pins (two on each live SRAM, one on each other macro) are
-disconnected before the tree is built and then hung on the nearest leaf
-net of the register tree. Each SRAM is then clocked with the registers
-around it. Left to itself, the tree builder puts the macros on a tree of
-their own that arrives early and costs hold buffers.
+and the tree is built from that pin. The 22 SRAM clock pins (two on each
+live SRAM, one on each other macro) are disconnected before the tree is
+built. Left to itself, the tree builder puts the macros on a tree of their
+own that arrives early and costs hold buffers.
+
+Once the tree stands, each SRAM clock pin is hung on the leaf net of the
+register tree whose measured arrival, near the pin, comes closest to one
+buffer level (40 ps) ahead of the mean register arrival. The SRAM's read
+access of about 240 ps needs that time more than its input pins do. A pin
+with no leaf net within 30 um gets a ``BUFx8`` of its own, fed from an
+earlier net of the tree.
+
+The tree builder also counts every clock gate as a macro sink, and clocks
+the 148 gates from a shallow tree beside the nine-level register tree. The
+registers behind a gate then arrive up to about 50 ps before the others.
+The clock tree stage measures each gate's registers and puts a chain of
+``BUFx2`` delay cells in front of the gate's clock pin to take up the
+difference. Run 03 placed 62 such cells and left every gated group within
+20.3 ps of the mean.
 
 Clock gating uses only ``sre_clock_gate``, an ``ICGx1_ASAP7_75t_R`` whose
 test enable is ``scan_en``, for groups of 16 or more data flip-flops with
@@ -309,7 +322,8 @@ Port registers stay within 30 ps of the mean clock arrival at the
 registers, because the port budgets count from that mean. These are the
 event port and skid registers, the put and skid registers and the
 registers behind the south-edge pins. The budgets below assume an
-insertion delay near 300 ps at SS.
+insertion delay near 300 ps at SS. Run 03 measured a mean of 404.5 ps at SS
+and 233.7 ps at FF on the global-route database.
 
 Reset
 -----

@@ -40,3 +40,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - not run
      - 194.40
      - 71,942
+   * - `03 <03_clock_tree_global_route.rst>`_
+     - b25ff7b
+     - 6
+     - global route
+     - +0.78
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 194.40
+     - 81,981

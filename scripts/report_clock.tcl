@@ -30,13 +30,13 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Collect the latest arrival of the active edge at every register and SRAM clock pin
+# Collect the latest arrival of the rising edge at every register and SRAM clock pin
 sta::worst_slack_cmd max
 set arrivals {}
 set pins 0
 foreach pin [sta::all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} continue
   lappend arrivals [list [$path arrival] [sta::get_full_name $pin]]
   incr pins
