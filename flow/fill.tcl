@@ -3,14 +3,10 @@
 source flow/settings.tcl
 read_db $build_dir/5_3_eco.odb
 
-# Fill every gap in the rows, decaps first
-set fillers {}
-foreach vt {L} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+# Fill every gap in the rows
+# Fillers only: decap cells placed after routing can break spacing to the
+# routed wires, and the static drop needs no decap.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 

@@ -43,6 +43,15 @@ verdict unconstrained_endpoints [expr {[llength $unconstrained] == 0 && ![regexp
 
 # Check each macro: orientation, inside the core, clear of the keep-out and of
 # every other macro
+# Each bank has a live and an image SRAM, and each of the four lanes a
+# descriptor SRAM.
+set package [open rtl/sre_pkg.sv]
+set package_text [read $package]
+close $package
+if {![regexp {localparam int NUM_BANKS = (\d+);} $package_text -> num_banks]} {
+  error "NUM_BANKS not found in rtl/sre_pkg.sv"
+}
+set expected_macros [expr {2 * $num_banks + 4}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -73,8 +82,8 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} { lappend overlaps "$name/$other" }
   }
 }
-verdict macro_orientation [expr {[llength $macros] == 20 && [llength $misoriented] == 0}] \
-  "[llength $macros] macros, [llength $misoriented] not fixed at R0 or MY [lrange $misoriented 0 3]"
+verdict macro_orientation [expr {[llength $macros] == $expected_macros && [llength $misoriented] == 0}] \
+  "[llength $macros] macros of $expected_macros, [llength $misoriented] not fixed at R0 or MY [lrange $misoriented 0 3]"
 verdict macro_in_core [expr {[llength $outside] == 0}] "[llength $outside] outside the core [lrange $outside 0 3]"
 verdict macro_keepout [expr {[llength $in_keepout] == 0}] "[llength $in_keepout] in the keep-out [lrange $in_keepout 0 3]"
 verdict macro_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlapping pairs [lrange $overlaps 0 3]"

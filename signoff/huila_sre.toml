@@ -33,3 +33,10 @@ sdc = ["constraints/huila_sre_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Scan chains are stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low; the flow swaps in scan flip-flops and stitches the chains after global placement"
