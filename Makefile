@@ -61,6 +61,7 @@ STAGES := \
 define stage
 $(BUILD)/$(1).sha: $(BUILD)/$(3).sha FORCE
 	@$(STAMP) $$@ $(BUILD)/$(3).sha flow/$(2).tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON) \
+	  $(if $(filter 5_3_eco,$(1)),flow/extract.tcl) \
 	  -- $(if $(filter 3_1_global_place,$(1)),"timing_driven=$$(TIMING_DRIVEN)")
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha | $(if $(filter synth,$(3)),$(SYNTH_ODB),$(BUILD)/$(3).odb)
@@ -166,7 +167,7 @@ $(VIEWS_DIR)/huila_sre_mbist.txt: $(FINAL_ODB) scripts/describe_bist.tcl flow/se
 # own checks. Every step runs even after a failure, and the target fails if
 # any did. It takes hours and stays out of CI.
 # OWN_CHECKS lists the project's own scripts that signoff does not cover.
-OWN_CHECKS := check-floorplan-final scan-sim four-state-netlist clock-report
+OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-netlist clock-report
 
 .PHONY: signoff
 signoff:
@@ -210,6 +211,17 @@ clock-report: $(VIEWS_DIR)/huila_sre.spef
 	    > $(BUILD)/logs/clock_$$corner.log 2>&1 || exit 1; \
 	  grep '^CLOCK' $(BUILD)/logs/clock_$$corner.log; \
 	done
+
+# SLVT share of cells on the final database, and the same check held to a
+# limit below the design's share, which must fail
+.PHONY: check-vt check-vt-bad
+check-vt:
+	VT_DB=$(FINAL_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check-vt-bad:
+	@if VT_DB=$(FINAL_ODB) SLVT_LIMIT=1 $(OPENROAD) scripts/check_vt.tcl; then \
+	  echo "check-vt passed at a 1% limit"; exit 1; \
+	else echo "check-vt failed at a 1% limit, as it must"; fi
 
 # The floorplan and scan targets on the final database
 check-floorplan-final:

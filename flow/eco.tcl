@@ -6,17 +6,34 @@ load_stage $build_dir/5_2_detail_route.odb
 
 set block [ord::get_db_block]
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+# Extract the routed wires in a session of their own and read them for both
+# corners
+proc extract_both {database name} {
+  global report_dir threads
+  set spef $report_dir/$name.spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -exit -no_init -threads $threads \
+    flow/extract.tcl > $report_dir/$name.log 2>@1
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc report_slack {when} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  return [list $setup $hold]
+}
+
+extract_both $build_dir/5_2_detail_route.odb eco_before
+lassign [report_slack "Before the ECO"] setup_before hold_before
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
 # Leave a clean database as it is
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "No violation to repair"
-  write_db $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_detail_route.odb $build_dir/5_3_eco.odb
   return
 }
 
@@ -62,11 +79,9 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts [format "After the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
 write_db $build_dir/5_3_eco.odb
+
+extract_both $build_dir/5_3_eco.odb eco_after
+report_slack "After the ECO"
