@@ -1,9 +1,13 @@
 include = "signoff/huila_sre.limits.toml"
 design = "design.json"
 
+# The database judged; -D database=5_1_global_route reads an earlier stage
+[vars]
+database = "final"
+
 [files]
 synth = "build/huila_sre/1_synth.v"
-odb = "build/huila_sre/final.odb"
+odb = "build/huila_sre/$database.odb"
 gds = "build/huila_sre/final.gds"
 
 # SRAMs of the kit, with behavioural models of the project's own
