@@ -37,51 +37,91 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   return
 }
 
-# Record every instance with its master and place, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Swap threshold flavours on the failing paths
+# A flavour swap keeps every cell's footprint and pins, so the routed wires
+# stay as they are. Adding hold buffers instead stopped the router with
+# DRT-1231 on a pin whose access the new cells took.
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} { return $flavour }
+  return ""
+}
+proc with_flavour {master flavour} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavour" swapped
+  return $swapped
 }
 
-# Repair on the extracted wires
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-
-# Legalize with the untouched cells locked, so that only new and resized
-# cells move
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# Strip the wires of every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# Cells of a path's data part, launch register and clock tree aside
+proc data_cells {path_end} {
+  set cells {}
+  set points [get_property $path_end points]
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|ICG|fake)} $master]} continue
+    if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
   }
+  return $cells
 }
-puts "ECO touches [dict size $touched] nets"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+set swaps 0
+set slower {SL L L R}
+set faster {R L L SL}
+
+# Hold: make a data cell slower, keeping setup met
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0 -scenes fast]
+  if {![llength $ends]} break
+  set changed 0
+  foreach path_end $ends {
+    foreach name [data_cells $path_end] {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set flavour [flavour_of $master]
+      if {$flavour eq "" || $flavour eq "R"} continue
+      set target [with_flavour $master [dict get $slower $flavour]]
+      replace_cell $inst $target
+      if {[sta::worst_slack_cmd max] < 0} {
+        replace_cell $inst $master
+        continue
+      }
+      incr swaps
+      incr changed
+      break
+    }
+  }
+  if {!$changed} break
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-global_connect
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $build_dir/5_3_eco.odb
+# Setup: make a data cell faster, keeping hold met
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0 -scenes slow]
+  if {![llength $ends]} break
+  set changed 0
+  foreach path_end $ends {
+    foreach name [data_cells $path_end] {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set flavour [flavour_of $master]
+      if {$flavour eq "" || $flavour eq "SL"} continue
+      set target [with_flavour $master [dict get $faster $flavour]]
+      replace_cell $inst $target
+      if {[sta::worst_slack_cmd min] < 0} {
+        replace_cell $inst $master
+        continue
+      }
+      incr swaps
+      incr changed
+      break
+    }
+  }
+  if {!$changed} break
+}
 
-extract_both $build_dir/5_3_eco.odb eco_after
+puts "Swapped the threshold flavour of $swaps cells"
 report_slack "After the ECO"
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+write_db $build_dir/5_3_eco.odb
