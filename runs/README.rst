@@ -51,3 +51,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - not run
      - 194.40
      - 81,981
+   * - `04 <04_first_routed_pass.rst>`_
+     - b25ff7b
+     - 6
+     - GDS, whole sign-off
+     - +18.6
+     - 0
+     - -8.8 ps (1 endpoint, FF)
+     - 0
+     - 0
+     - 194.40
+     - 82,386
