@@ -84,6 +84,15 @@ The four failing checks:
 - ``ir``: 4.11% on VDD and 4.91% on VSS against 3%, worst at the live SRAM
   of bank 5 in the south-east corner.
 
+A second ECO was tried on the routed database after the sign-off run. It
+buffered the 23 ports whose nets are shared with other logic, split the
+two clock leaf nets whose far pins saw more than 90 ps of slew at SS, and
+repaired the eight hold endpoints left, with a site of padding around each
+new cell. The incremental route stopped again with DRT-1231 on the same
+untouched pin of ``g_bank[3]``. With that cell's nets stripped, the next
+pass had 874 violations at 70% after 12 minutes, so the attempt was
+stopped and the flavour-swap ECO kept.
+
 The fixes belong upstream of routing: port buffers in the repair stage,
 a denser supply mesh or more M9 pins near the bank SRAMs, and a clock leaf
 rule for the lane region. Each needs the flow run again from that stage.

@@ -55,7 +55,9 @@ these are open:
 - The four sign-off failures of run 04 above. The fixes are upstream of
   routing (port buffering in the repair stage, a denser supply mesh near
   the bank SRAMs, a clock leaf rule in the lane region), so the next pass
-  runs the flow again from placement.
+  runs the flow again from placement. An ECO that buffered the ports and
+  split the slow clock leaves was tried on the routed database and stopped
+  in incremental routing (run 04).
 - The cell count is 72,742 at six banks, the smallest bank count that the
   specification accepts, against the estimate of 50,000. The banks' event
   queues and pending-state flip-flops, which the interface contracts fix,
