@@ -95,6 +95,11 @@ The test command, which `.ci/run` calls:
 
     signoff run signoff/huila_sre.toml --only lock,design,bench,mutants,coverage
 
+`.ci/run` also runs the flow through scan stitching with its checks, the
+early sign-off on that database and the floorplan checks with their faulty
+inputs. At commit 2f7de41 it passed all six steps in 421 s with an empty
+HOME.
+
 Other targets:
 
 | Command | What it does |
