@@ -111,14 +111,27 @@ foreach net $register_nets {
 puts [format "Register tree: %d leaf nets, %d other nets, %d registers, mean clock arrival %.1f ps" \
   [llength $leaf_points] [llength $trunk_points] [llength $register_sinks] [expr {$register_mean * 1e12}]]
 
-# Find the net among the points whose driver, near the pin, reaches the
-# wanted arrival
-# Wire is counted at 1.2 ps a micron, with the load it adds, and at most
-# three pins join one net, so that no net of the tree slows down much.
+# Find the net among the points, near the pin, that reaches the wanted
+# arrival
+# Wire is counted at 1.2 ps a micron, with the load it adds. Distance counts
+# to the net's driver, or with nearest_pin to its nearest pin, which is where
+# the new wire joins. One pin joins a net at most: with three, and 30 um of
+# reach to the driver, leaf nets in the lane region grew long enough to give
+# 98 ps of clock slew at TT (run 04).
 set wire_delay_per_um 1.2e-12
-set tap_limit 3
+set tap_limit 1
 set tap_loads [dict create]
-proc find_tap {iterm target points reach} {
+proc net_distance {net pin_x pin_y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  return $nearest
+}
+proc find_tap {iterm target points reach {nearest_pin 0}} {
   global wire_delay_per_um tap_limit tap_loads block
   set dbu [$block getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -128,6 +141,9 @@ proc find_tap {iterm target points reach} {
     set name [$net getName]
     if {[dict exists $tap_loads $name] && [dict get $tap_loads $name] >= $tap_limit} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$nearest_pin && $distance > $reach} {
+      set distance [expr {[net_distance $net $pin_x $pin_y] / double($dbu)}]
+    }
     if {$distance > $reach} continue
     set wire [expr {$wire_delay_per_um * $distance}]
     set score [expr {abs($arrival + $wire - $target) + $wire}]
@@ -188,7 +204,7 @@ while {[llength $pending]} {
 
 # SRAMs: about one buffer level ahead of the registers
 # Their 240 ps read access needs the time more than their input pins do. A
-# pin with no leaf net within 30 um gets a buffer of its own, fed from an
+# pin with no leaf net within 12 um gets a buffer of its own, fed from an
 # earlier net within 60 um through as many delay cells as the wanted arrival
 # needs.
 set sram_advance 40e-12
@@ -198,7 +214,7 @@ set sram_buffers 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm
   set target [expr {$register_mean - $sram_advance}]
-  set tap [find_tap $iterm $target $leaf_points 30.0]
+  set tap [find_tap $iterm $target $leaf_points 12.0 1]
   if {$tap ne ""} {
     lassign $tap net arrival
     connect_tap $iterm $net

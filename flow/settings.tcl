@@ -30,12 +30,15 @@ set core_side 194.40
 set core_margin 1.08
 
 # Power straps: width, spacing, pitch of one net and offset from the core edge
+# M7 to M9 repeat every 10.8 um. At 21.6 um the east column of SRAMs lay
+# 11 um from the nearest M7 strap, and its current crossed that on the thin
+# M6 straps, for a drop of 4.9% (run 04).
 set pdn_straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
-  M7 {0.544 0.48 21.6 2.7}
-  M8 {1.6 1.6 21.6 5.4}
-  M9 {1.6 1.6 21.6 5.4}
+  M7 {0.544 0.48 10.8 2.7}
+  M8 {1.6 1.6 10.8 2.7}
+  M9 {1.6 1.6 10.8 2.7}
 }
 
 # Routing
