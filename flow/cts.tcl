@@ -93,33 +93,17 @@ proc mean {values} {
 set clock_net [$block findNet clk_regs]
 if {$clock_net eq "NULL"} { set clock_net [[$block findBTerm clk] getNet] }
 lassign [register_tree $clock_net] register_nets register_sinks
-lappend register_nets $clock_net
 set register_mean [mean [lmap iterm $register_sinks {rise_arrival $iterm}]]
-set leaf_points {}
-set trunk_points {}
-foreach net $register_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![is_register_clock $iterm]} { set leaf 0 }
-  }
-  lassign [$driver getAvgXY] found x y
-  set point [list $net [rise_arrival $driver] $x $y]
-  if {$leaf} { lappend leaf_points $point } else { lappend trunk_points $point }
-}
-puts [format "Register tree: %d leaf nets, %d other nets, %d registers, mean clock arrival %.1f ps" \
-  [llength $leaf_points] [llength $trunk_points] [llength $register_sinks] [expr {$register_mean * 1e12}]]
+puts [format "Register tree: %d nets, %d registers, mean clock arrival %.1f ps" \
+  [expr {[llength $register_nets] + 1}] [llength $register_sinks] [expr {$register_mean * 1e12}]]
 
 # Find the net among the points, near the pin, that reaches the wanted
 # arrival
 # Wire is counted at 1.2 ps a micron, with the load it adds. Distance counts
 # to the net's driver, or with nearest_pin to its nearest pin, which is where
-# the new wire joins. One pin joins a net at most: with three, and 30 um of
-# reach to the driver, leaf nets in the lane region grew long enough to give
-# 98 ps of clock slew at TT (run 04).
+# the new wire joins. At most four buffer inputs join one net.
 set wire_delay_per_um 1.2e-12
-set tap_limit 1
+set tap_limit 4
 set tap_loads [dict create]
 proc net_distance {net pin_x pin_y} {
   set nearest ""
@@ -203,24 +187,18 @@ while {[llength $pending]} {
 }
 
 # SRAMs: about one buffer level ahead of the registers
-# Their 240 ps read access needs the time more than their input pins do. A
-# pin with no leaf net within 12 um gets a buffer of its own, fed from an
-# earlier net within 60 um through as many delay cells as the wanted arrival
-# needs.
+# Their 240 ps read access needs the time more than their input pins do.
+# Each SRAM clock pin (25 fF, as much as 50 flip-flops) gets a buffer of its
+# own, fed from an earlier net through as many delay cells as the wanted
+# arrival needs. Hung straight on leaf nets, these pins gave up to 98 ps of
+# clock slew at TT (run 04).
 set sram_advance 40e-12
 set sram_buffer_delay 25e-12
-set chain_cell_delay 45e-12
+set chain_cell_delay 60e-12
 set sram_buffers 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm
   set target [expr {$register_mean - $sram_advance}]
-  set tap [find_tap $iterm $target $leaf_points 12.0 1]
-  if {$tap ne ""} {
-    lassign $tap net arrival
-    connect_tap $iterm $net
-    puts [format "  %s on %s, about %.1f ps" [$iterm getName] [$net getName] [expr {$arrival * 1e12}]]
-    continue
-  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clkbuf_$sram_buffers"]
   set buffer_net [odb::dbNet_create $block "sram_clkbuf_${sram_buffers}_net"]
   $buffer_net setSigType CLOCK
@@ -235,11 +213,15 @@ foreach entry $sram_clock_pins {
   foreach point $clock_points {
     if {[lindex $point 1] < $target - $sram_buffer_delay} { lappend early $point }
   }
-  set tap [find_tap $input [expr {$target - $sram_buffer_delay}] $early 60.0]
+  set tap ""
+  foreach reach {20.0 60.0 120.0} {
+    set tap [find_tap $input [expr {$target - $sram_buffer_delay}] $early $reach 1]
+    if {$tap ne ""} break
+  }
   if {$tap eq ""} { error "no clock tree net left for [$iterm getName]" }
   lassign $tap net arrival
   connect_tap $input $net
-  set count [expr {int(floor(($target - $sram_buffer_delay - $arrival) / $chain_cell_delay))}]
+  set count [expr {max(0, int(round(($target - $sram_buffer_delay - $arrival) / $chain_cell_delay)))}]
   insert_delay $buffer $count
   puts [format "  %s through %s and %d delay cells on %s, about %.1f ps" [$iterm getName] [$buffer getName] \
     $count [$net getName] [expr {($arrival + $count * $chain_cell_delay + $sram_buffer_delay) * 1e12}]]
