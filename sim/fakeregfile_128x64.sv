@@ -17,7 +17,8 @@ module fakeregfile_128x64 (
   // Plant a stuck bit on request
   // +sram_fault=PATH:ROW:BIT:VALUE makes one bit of one row read as VALUE in
   // the instance whose hierarchical name ends in PATH. Netlists escape the
-  // flattened names, so backslashes and spaces are dropped before the match.
+  // flattened names, so backslashes and spaces are dropped before the match,
+  // and a flattened netlist may put a prefix such as u_ before the path.
   // Without the plusarg every instance is a good memory.
   bit fault_on = 1'b0;
   int fault_row = 0;
@@ -30,7 +31,9 @@ module fakeregfile_128x64 (
   int position;
 
   // Declarations stay outside the block, which would otherwise add a scope
-  // of its own to %m.
+  // of its own to %m. Icarus lacks the string method getc, so under Icarus,
+  // which runs only the four-state simulation, every SRAM stays good.
+`ifndef __ICARUS__
   initial begin
     if ($value$plusargs("sram_fault=%s", fault_request)) begin
       position = 0;
@@ -52,7 +55,8 @@ module fakeregfile_128x64 (
       end
 
       if (own_name == fault_path || (own_name.len() > fault_path.len()
-          && own_name.substr(own_name.len() - fault_path.len() - 1, own_name.len() - 1) == {".", fault_path})) begin
+          && own_name.substr(own_name.len() - fault_path.len(), own_name.len() - 1) == fault_path
+          && own_name.getc(own_name.len() - fault_path.len() - 1) inside {".", "_"})) begin
         if (fault_row < 0 || fault_row >= 128 || fault_bit < 0 || fault_bit >= 64
             || fault_value < 0 || fault_value > 1)
           $fatal(1, "+sram_fault=%s is outside %s", fault_request, own_name);
@@ -61,6 +65,7 @@ module fakeregfile_128x64 (
       end
     end
   end
+`endif
 
   // Read a row through the fault
   function automatic logic [63:0] stored(int row);
