@@ -34,6 +34,8 @@ report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "No violation to repair"
   file copy -force $build_dir/5_2_detail_route.odb $build_dir/5_3_eco.odb
+  # The copy keeps the routed database's date, which make would take as stale
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 
