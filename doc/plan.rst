@@ -298,12 +298,15 @@ live SRAM, one on each other macro) are disconnected before the tree is
 built. Left to itself, the tree builder puts the macros on a tree of their
 own that arrives early and costs hold buffers.
 
-Once the tree stands, each SRAM clock pin is hung on the leaf net of the
-register tree whose measured arrival, near the pin, comes closest to one
-buffer level (40 ps) ahead of the mean register arrival. The SRAM's read
-access of about 240 ps needs that time more than its input pins do. A pin
-with no leaf net within 30 um gets a ``BUFx8`` of its own, fed from an
-earlier net of the tree.
+Once the tree stands, each SRAM clock pin gets a ``BUFx8`` of its own,
+placed at the pin. The buffer is fed from the net of the tree whose
+measured arrival, near the pin, comes closest to one buffer level (40 ps)
+ahead of the mean register arrival, with ``BUFx2`` delay cells in between
+where no net arrives late enough. The SRAM's read access of about 240 ps
+needs that time more than its input pins do. An SRAM clock pin loads its
+net with 25 fF, as much as 50 flip-flops. In run 04 these pins were hung
+straight on leaf nets, and the lane leaves reached 98 ps of clock slew at
+TT against the limit of 60 ps.
 
 The tree builder also counts every clock gate as a macro sink, and clocks
 the 148 gates from a shallow tree beside the nine-level register tree. The
@@ -766,6 +769,12 @@ escapes straight into its channel, and the put wires run south over the
 SRAMs on the pin layers. Pins sit on free tracks between the M7 straps.
 The put pins of the second pair end west of the keep-out.
 
+Every port but ``clk`` meets one ``BUFx4`` and nothing else, so the level
+above sees one known load and one known driver at each pin. The repair
+stage after scan stitching inserts these 956 buffers (222 inputs, 734
+outputs) beside their pins. Run 04 had none, and 19 ports whose nets also
+fed other logic failed the port-buffer rule of sign-off.
+
 Cycle budget
 ------------
 
@@ -911,17 +920,17 @@ Power
    * - M7
      - vertical
      - 0.544
-     - 21.6
-     - Sparse straps
+     - 10.8
+     - Straps
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - Straps
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - Straps, the block's supply pins
 
 No strap below M8 enters the keep-out. Sign-off takes the static drop at
@@ -953,22 +962,31 @@ of its span by the level above.
      - 5.4
      - 0.3
    * - M6 straps
-     - 21.6
-     - 1.4
+     - 10.8
+     - 0.4
    * - M7 straps
-     - 21.6
-     - 3.2
+     - 10.8
+     - 0.4
    * - M8 straps
-     - 21.6
-     - 1.1
+     - 10.8
+     - 0.1
    * - Sum, as if the worst points coincided
      -
-     - 6.2 of 21
+     - 1.4 of 21
 
 Sheet resistances are the platform's layer values (1.27, 0.83, 0.46, 0.38
 and 0.40 ohm per square on M1, M2, M5, M6 and M7) and 0.4 ohm per square on
 M8, as sign-off reads the top layers. Via stacks and the macros' own pins
-are left out, and they have the remaining 14.8 mV.
+are left out, and they have the remaining 19.6 mV.
+
+The even load leaves out the SRAMs, whose current enters through their M4
+supply pins and the few M5 straps above them, up to 4.3 mA for one
+``fakeram_256x128``. With M7 to M9 every 21.6 um (run 04), the east column
+of bank SRAMs lay 11 um from the nearest M7 strap. Its current crossed that
+distance on the M6 straps, and sign-off read 4.11% on VDD and 4.91% on VSS
+there. The straps above M6 therefore repeat every 10.8 um, which leaves no
+SRAM more than 5.4 um from an M7 strap. Run 05 then read 1.53% on VDD and
+1.96% on VSS (13.7 mV), still at the live SRAM of bank 5.
 
 Scan
 ----

@@ -62,3 +62,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 0
      - 194.40
      - 82,386
+   * - `05 <05_clean_rebuild.rst>`_
+     - b25ff7b
+     - 6
+     - GDS, whole sign-off, from an empty build folder
+     - +13.4
+     - 0
+     - +5.6 ps (FF)
+     - 0
+     - 0
+     - 194.40
+     - 81,211

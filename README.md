@@ -6,13 +6,19 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design, run 04](runs/04_first_routed_pass.png)
+![Routed design, run 05](runs/05_clean_rebuild.png)
 
-The design is **not signed off**. The first full pass has been routed,
-streamed to GDS with its hand-off views and judged by `signoff run` whole
-(run 04): 24 checks pass, and `slack` (one hold endpoint), `clocks` (clock
-pin slew), `electrical` (port buffers) and `ir` (static drop) fail. Each
-stands in `signoff/pending` with its figure.
+Run 05 gave **SIGNOFF PASS**: `signoff run signoff/huila_sre.toml`, every
+check, on the design rebuilt from an empty build folder at commit ad0ce7c,
+resumed from the ECO stage at 499d010 and judged at a97d340 (27 checks
+pass; lock, frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge in that folder, and `signoff lock` passes in the
+project's own checkout). The project's own checks pass on the same
+database. The design counts as signed off only once one `make signoff`
+from a clean checkout runs through without a stop and passes, and that has
+not happened yet: the rebuild of run 05 stopped once, at the ECO stage, on
+a fault of that stage (see run 05). Figures of SRAM paths rest on
+typical-only SRAM views and are estimates.
 
 The RTL is frozen at commit b25ff7b: the runs of this pass called for no
 RTL change. The frozen floorplan is a square die of 196.56 um (38,635.8
@@ -24,59 +30,65 @@ from a report, a review or a failing test, and coverage runs in CI.
 
 | Target | Goal | Measured | Commit, run |
 |---|---|---|---|
-| Events per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 04 |
-| Puts per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 04 |
-| Event to put, idle engine | at most 10 cycles | 7 | fb14c85, testbench `+test=latency`; run 04 |
-| Restart | at most 128 cycles | 128 | fb14c85, testbench `+test=restart`; run 04 |
-| Memory test | under 49,999 cycles, no fail | 5,128, no fail | fb14c85, testbench `+test=mbist`; run 04 |
-| Memory test on the final netlist | passes | passes (gate simulation, every run) | 0835c70, run 04 |
-| Testbench | BENCH PASS in every run | 9 of 9 runs pass | run 04 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 04 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | fb14c85, `signoff run --only coverage`; passes in run 04 |
-| Cells | about 50,000 | 72,742 at synthesis, 82,386 placed (open) | runs 02 and 04 |
-| SLVT share of cells | at most 28% | 5.82% | run 04, `make check-vt` |
+| Events per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 05 |
+| Puts per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 05 |
+| Event to put, idle engine | at most 10 cycles | 7 | fb14c85, testbench `+test=latency`; run 05 |
+| Restart | at most 128 cycles | 128 | fb14c85, testbench `+test=restart`; run 05 |
+| Memory test | under 49,999 cycles, no fail | 5,128, no fail | fb14c85, testbench `+test=mbist`; run 05 |
+| Memory test on the final netlist | passes | passes, and each of three faulty SRAMs is reported (gate simulation, 24 of 24) | cfe0990, run 05 |
+| Testbench | BENCH PASS in every run | 12 of 12 runs pass | cfe0990, run 05 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 05 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 05 |
+| Cells | about 50,000 | 72,742 at synthesis, 81,211 placed (open) | runs 02 and 05 |
+| SLVT share of cells | at most 28% | 5.75% | run 05, `make check-vt` |
 | Outline | square, 53% at the start | 196.56 um square die, 52.99% | run 02 |
-| Setup, func and mbist | met at SS and FF | +18.6 ps at SS, +289.4 ps at FF | run 04 |
-| Setup, shift | met at SS and FF | 8.77 ns at SS | run 04 |
-| Hold, every mode | met at SS and FF | -8.8 ps at FF on one endpoint (open) | run 04 |
-| Clock pin slew | at most 60 ps at TT | 98.5 ps on 7 pins (open) | run 04 |
-| Port buffers | a buffer at each port | 19 ports without (open) | run 04 |
-| Static IR drop | within 3% a rail | VDD 4.11%, VSS 4.91% (open) | run 04 |
-| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 04 |
-| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 04, `make scan-sim` |
-| No unknown control output after reset | passes | 14 outputs known, netlist | run 04, `make four-state-netlist` |
+| Setup, func and mbist | met at SS and FF | +13.4 ps at SS, +273.1 ps at FF | run 05 |
+| Setup, shift | met at SS and FF | 8.76 ns at SS | run 05 |
+| Hold, every mode | met at SS and FF | +15.7 ps at SS, +5.6 ps at FF | run 05 |
+| Clock pin slew | at most 60 ps at TT | 49.6 ps | run 05 |
+| Port register skew | within 62.5 ps of the mean | 32.6 ps | run 05 |
+| Port buffers | a buffer at each port | 0 ports without | run 05 |
+| Static IR drop | within 3% a rail | VDD 1.53%, VSS 1.96% | run 05 |
+| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 05 |
+| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 05, `make scan-sim` |
+| No unknown control output after reset | passes | 14 outputs known, netlist | run 05, `make four-state-netlist` |
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
 The testbench figures come from a Verilator build of the committed tree;
-mutants and coverage from `signoff run` with those checks alone. Open items
-that a sign-off check judges are listed in `signoff/pending`. Besides those,
-these are open:
+mutants and coverage from `signoff run` with those checks alone, and again
+in run 05. `signoff/pending` holds no row. These are open:
 
-- The four sign-off failures of run 04 above. The fixes are upstream of
-  routing (port buffering in the repair stage, a denser supply mesh near
-  the bank SRAMs, a clock leaf rule in the lane region), so the next pass
-  runs the flow again from placement. An ECO that buffered the ports and
-  split the slow clock leaves was tried on the routed database and stopped
-  in incremental routing (run 04).
+- `make signoff` from a clean checkout stopped after detailed routing in
+  run 05, because the ECO stage met a `return` outside a procedure when it
+  had nothing to repair. After the fix the build was resumed and judged by
+  hand in the same folder. A second clean rebuild beside that sign-off run
+  was stopped by the kernel's out-of-memory killer in detailed routing
+  (31 GB, with sign-off's tools beside it), so detailed routing must run
+  alone on this machine.
 - The cell count is 72,742 at six banks, the smallest bank count that the
   specification accepts, against the estimate of 50,000. The banks' event
   queues and pending-state flip-flops, which the interface contracts fix,
-  make most of the difference. Hold repair after the clock tree added 8,293
-  buffers, mostly on scan links at FF.
-- Run 04 was built stage by stage in one build folder. `make signoff` from
-  an empty build folder, which takes about two and a half hours, has not yet
-  been run.
+  make most of the difference. In run 05 hold repair added 6,617 buffers
+  after the clock tree and 305 after global route, mostly on scan links at
+  FF.
 - The SRAMs have only typical timing views and no layout in the kit, so
   their timing is an estimate and DRC and LVS treat them as black boxes.
 - The four-state simulation cannot run on the RTL: Icarus 13 rejects named
   assignment patterns in `sre_bank.sv`, a bit select on an element of a
   packed array as a target, and a conditional of enum constants in
   `sre_cfg.sv`. It runs on the netlist instead.
-- Four mutants of the default draw survive: two need a faulty SRAM model to
-  show (memory test background order, controller B's drain), one writes a
-  base register half a cycle early while every lane is idle, and one
-  changes a count that never exceeds four. The SRAM models have no fault
-  option, so the memory test is never seen to report a failing SRAM.
+- Four mutants of the default draw survive, although the mutants check
+  passes (27 of 30, 19 of 20 in control logic). None shows at the ports as
+  `doc/interface.rst` stands. Inverting controller A's background only
+  swaps the order of the solid and alternating backgrounds, which the
+  memory test section leaves open. Controller B's drain stuck on changes
+  `mbist_fail` only after `mbist_mode` falls in the middle of a run, which
+  the interface does not define. A base register slot written half a
+  cycle early differs only while every lane is idle, and a fire-queue count
+  bit stuck at zero cannot change a count that never exceeds four. Each
+  SRAM model can hold one stuck bit (`+sram_fault`), and three runs of the
+  testbench put one in an SRAM of each memory test controller, which must
+  then report exactly that controller. Those runs catch none of the four.
 
 ## Tools
 
