@@ -110,7 +110,8 @@ The test command, which `.ci/run` calls:
 `.ci/run` also runs the flow through scan stitching with its checks, the
 early sign-off on that database and the floorplan checks with their faulty
 inputs. At commit 2f7de41 it passed all six steps in 421 s with an empty
-HOME.
+HOME, and at commit fc3c381 it passed all six again, run in a fresh clone
+beside a flow build.
 
 Other targets:
 
