@@ -73,3 +73,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 0
      - 194.40
      - 81,211
+   * - `06 <06_make_signoff.rst>`_
+     - b25ff7b
+     - 6
+     - GDS, whole sign-off, one uninterrupted ``make signoff`` from a clean checkout
+     - +13.4
+     - 0
+     - +5.6 ps (FF)
+     - 0
+     - 0
+     - 194.40
+     - 81,211

@@ -6,19 +6,15 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design, run 05](runs/05_clean_rebuild.png)
+![Routed design, run 06](runs/06_make_signoff.png)
 
-Run 05 gave **SIGNOFF PASS**: `signoff run signoff/huila_sre.toml`, every
-check, on the design rebuilt from an empty build folder at commit ad0ce7c,
-resumed from the ECO stage at 499d010 and judged at a97d340 (27 checks
-pass; lock, frozen, antenna, rebuilt, levels, faults and record have
-nothing to judge in that folder, and `signoff lock` passes in the
-project's own checkout). The project's own checks pass on the same
-database. The design counts as signed off only once one `make signoff`
-from a clean checkout runs through without a stop and passes, and that has
-not happened yet: the rebuild of run 05 stopped once, at the ECO stage, on
-a fault of that stage (see run 05). Figures of SRAM paths rest on
-typical-only SRAM views and are estimates.
+The design is signed off: run 06, one `make THREADS=8 signoff` in a clean
+checkout at commit ce0e69f with an empty build folder, rebuilt the design
+to GDS and the hand-off views without a stop and gave **SIGNOFF PASS** from
+`signoff run signoff/huila_sre.toml`, every check (29 pass; frozen,
+antenna, rebuilt, levels and faults have nothing to judge, for the reasons
+in run 06). The project's own checks passed in the same target. Figures of
+SRAM paths rest on typical-only SRAM views and are estimates.
 
 The RTL is frozen at commit b25ff7b: the runs of this pass called for no
 RTL change. The frozen floorplan is a square die of 196.56 um (38,635.8
@@ -30,41 +26,37 @@ from a report, a review or a failing test, and coverage runs in CI.
 
 | Target | Goal | Measured | Commit, run |
 |---|---|---|---|
-| Events per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 05 |
-| Puts per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 05 |
-| Event to put, idle engine | at most 10 cycles | 7 | fb14c85, testbench `+test=latency`; run 05 |
-| Restart | at most 128 cycles | 128 | fb14c85, testbench `+test=restart`; run 05 |
-| Memory test | under 49,999 cycles, no fail | 5,128, no fail | fb14c85, testbench `+test=mbist`; run 05 |
-| Memory test on the final netlist | passes | passes, and each of three faulty SRAMs is reported (gate simulation, 24 of 24) | cfe0990, run 05 |
-| Testbench | BENCH PASS in every run | 12 of 12 runs pass | cfe0990, run 05 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 05 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 05 |
-| Cells | about 50,000 | 72,742 at synthesis, 81,211 placed (open) | runs 02 and 05 |
-| SLVT share of cells | at most 28% | 5.75% | run 05, `make check-vt` |
+| Events per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 06 |
+| Puts per cycle | 4.0 | 4.000 | fb14c85, testbench `+test=workload`; run 06 |
+| Event to put, idle engine | at most 10 cycles | 7 | fb14c85, testbench `+test=latency`; run 06 |
+| Restart | at most 128 cycles | 128 | fb14c85, testbench `+test=restart`; run 06 |
+| Memory test | under 49,999 cycles, no fail | 5,128, no fail | fb14c85, testbench `+test=mbist`; run 06 |
+| Memory test on the final netlist | passes | passes, and each of three faulty SRAMs is reported (gate simulation, 24 of 24) | cfe0990, run 06 |
+| Testbench | BENCH PASS in every run | 12 of 12 runs pass | cfe0990, run 06 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 06 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 06 |
+| Cells | about 50,000 | 72,742 at synthesis, 81,211 placed (open) | runs 02 and 06 |
+| SLVT share of cells | at most 28% | 5.75% | run 06, `make check-vt` |
 | Outline | square, 53% at the start | 196.56 um square die, 52.99% | run 02 |
-| Setup, func and mbist | met at SS and FF | +13.4 ps at SS, +273.1 ps at FF | run 05 |
-| Setup, shift | met at SS and FF | 8.76 ns at SS | run 05 |
-| Hold, every mode | met at SS and FF | +15.7 ps at SS, +5.6 ps at FF | run 05 |
-| Clock pin slew | at most 60 ps at TT | 49.6 ps | run 05 |
-| Port register skew | within 62.5 ps of the mean | 32.6 ps | run 05 |
-| Port buffers | a buffer at each port | 0 ports without | run 05 |
-| Static IR drop | within 3% a rail | VDD 1.53%, VSS 1.96% | run 05 |
-| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 05 |
-| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 05, `make scan-sim` |
-| No unknown control output after reset | passes | 14 outputs known, netlist | run 05, `make four-state-netlist` |
+| Setup, func and mbist | met at SS and FF | +13.4 ps at SS, +273.1 ps at FF | run 06 |
+| Setup, shift | met at SS and FF | 8.76 ns at SS | run 06 |
+| Hold, every mode | met at SS and FF | +15.7 ps at SS, +5.6 ps at FF | run 06 |
+| Clock pin slew | at most 60 ps at TT | 49.6 ps | run 06 |
+| Port register skew | within 62.5 ps of the mean | 32.6 ps | run 06 |
+| Port buffers | a buffer at each port | 0 ports without | run 06 |
+| Static IR drop | within 3% a rail | VDD 1.53%, VSS 1.96% | run 06 |
+| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 06 |
+| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 06, `make scan-sim` |
+| No unknown control output after reset | passes | 14 outputs known, netlist | run 06, `make four-state-netlist` |
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
 The testbench figures come from a Verilator build of the committed tree;
 mutants and coverage from `signoff run` with those checks alone, and again
-in run 05. `signoff/pending` holds no row. These are open:
+in run 06. `signoff/pending` holds no row. These are open:
 
-- `make signoff` from a clean checkout stopped after detailed routing in
-  run 05, because the ECO stage met a `return` outside a procedure when it
-  had nothing to repair. After the fix the build was resumed and judged by
-  hand in the same folder. A second clean rebuild beside that sign-off run
-  was stopped by the kernel's out-of-memory killer in detailed routing
-  (31 GB, with sign-off's tools beside it), so detailed routing must run
-  alone on this machine.
+- Detailed routing takes 31 GB of the machine's 47 GB at eight threads
+  (run 06), so it must run alone: in run 05 a second rebuild beside a
+  sign-off run was stopped there by the kernel's out-of-memory killer.
 - The cell count is 72,742 at six banks, the smallest bank count that the
   specification accepts, against the estimate of 50,000. The banks' event
   queues and pending-state flip-flops, which the interface contracts fix,
