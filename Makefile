@@ -175,6 +175,41 @@ worst-paths: $(VIEWS_DIR)/huila_sre.spef
 	python3 scripts/worst_paths_excerpt.py $(BUILD)/reports/worst_paths_slow.txt $(BUILD)/reports/worst_paths_fast.txt \
 	  > $(BUILD)/reports/worst_paths.rst
 
+# Hold buffers by the stage that added them, the pin that each chain of them
+# reaches and the clock leaves of each scan link, held to the 2,000 of the
+# release 1.1 target; and the same count held to a limit of 100, which must fail
+HOLD_BUFFER_LIMIT := 2000
+HOLD_STAGES := cts=$(BUILD)/4_1_cts.odb global_route=$(BUILD)/5_1_global_route.odb eco=$(BUILD)/5_3_eco.odb
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers: | $(FINAL_ODB)
+	@mkdir -p $(BUILD)/logs
+	HOLD_DB=$(FINAL_ODB) HOLD_STAGE=final HOLD_EARLIER='$(HOLD_STAGES)' HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) \
+	  HOLD_REPORT=$(BUILD)/reports/hold_buffers.txt $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers.log 2>&1 || \
+	  { tail -n 30 $(BUILD)/logs/hold_buffers.log; exit 1; }
+	@cat $(BUILD)/reports/hold_buffers.txt
+	@grep '^HOLD BUFFERS' $(BUILD)/logs/hold_buffers.log
+
+hold-buffers-bad: | $(FINAL_ODB)
+	@if HOLD_DB=$(FINAL_ODB) HOLD_STAGE=final HOLD_EARLIER='$(HOLD_STAGES)' HOLD_LIMIT=100 \
+	    HOLD_REPORT=$(BUILD)/reports/hold_buffers_bad.txt $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers_bad.log 2>&1; then \
+	  echo "hold-buffers passed at a limit of 100"; exit 1; \
+	elif grep -q '^HOLD BUFFERS FAIL' $(BUILD)/logs/hold_buffers_bad.log; then \
+	  echo "hold-buffers failed at a limit of 100, as it must"; \
+	else echo "hold-buffers stopped without a verdict"; tail -n 5 $(BUILD)/logs/hold_buffers_bad.log; exit 1; fi
+
+# Hold slack gap between the repair stages' wire estimates and the extracted
+# wires, which the hold margin of the flow stands for (a measurement, not a check)
+.PHONY: hold-gap
+hold-gap: $(VIEWS_DIR)/huila_sre.spef
+	@mkdir -p $(BUILD)/logs
+	GAP_DB=$(BUILD)/5_3_eco.odb GAP_ESTIMATE=placement GAP_SPEF=$(VIEWS_DIR)/huila_sre.spef \
+	  GAP_REPORT=$(BUILD)/reports/hold_gap_placement.txt $(OPENROAD) scripts/hold_gap.tcl > $(BUILD)/logs/hold_gap_placement.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/hold_gap_placement.log; exit 1; }
+	GAP_DB=$(BUILD)/5_1_global_route.odb GAP_ESTIMATE=global_route GAP_SPEF=$(VIEWS_DIR)/huila_sre.spef \
+	  GAP_REPORT=$(BUILD)/reports/hold_gap_global_route.txt $(OPENROAD) scripts/hold_gap.tcl > $(BUILD)/logs/hold_gap_global_route.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/hold_gap_global_route.log; exit 1; }
+	@cat $(BUILD)/reports/hold_gap_placement.txt $(BUILD)/reports/hold_gap_global_route.txt
+
 # Abstract and port agreement of the hand-off views, and both checks on faulty copies
 .PHONY: check-views check-views-bad
 check-views:
@@ -194,14 +229,17 @@ check-views-bad:
 # any did. It takes hours and stays out of CI.
 # OWN_CHECKS lists the project's own scripts that signoff does not cover.
 OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-netlist clock-report \
-  check-views check-views-bad worst-paths
+  check-views check-views-bad worst-paths hold-buffers hold-buffers-bad
 
+# SIGNOFF_FLAGS passes flags to signoff run: --record renews runs/signoff.csv
+# from this run, after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD) build/bench build/signoff_full
 	$(MAKE) $(BUILD)/final.gds views
 	@failed=0; \
-	signoff run signoff/huila_sre.toml --out build/signoff_full || failed=1; \
+	signoff run signoff/huila_sre.toml --out build/signoff_full $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) $$check || failed=1; \

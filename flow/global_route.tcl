@@ -5,11 +5,7 @@ set ::clock_tree_built 1
 load_stage $build_dir/4_1_cts.odb
 
 # Reserve part of each layer for the detailed router
-# M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more
-# room than the upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+set_layer_adjustments
 
 # Route, and stop on overflow instead of handing a congested map on
 pin_access
@@ -22,7 +18,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin_global_route -max_buffer_percent 30
 
 # Legalize the new cells and route their nets again
 global_route -start_incremental

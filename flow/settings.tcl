@@ -46,6 +46,19 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
 
+# Hold repair margins, ps, after the clock tree and after global route
+set hold_margin_cts 10
+set hold_margin_global_route 10
+
+# Global routing: part of each layer kept for the detailed router
+# M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more
+# room than the upper layers.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
 # Scan
 set scan_chains 16
 set scan_balance 0.05
