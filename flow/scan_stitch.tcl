@@ -30,15 +30,66 @@ proc output_net {flop} {
   return $net
 }
 
-# Collect the scan flip-flops with their placed centres
+# The clock domain of a flip-flop: the clock gate that drives its clock pin,
+# or "clk" for the ungated register tree. The gates are known before the
+# clock tree is built, and the tree builder gives each gate a subtree of its
+# own, so two flip-flops of one domain are clocked close together while two
+# of different domains differ by whatever the balancing of the gates leaves.
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} { error "[$flop getName] has no clock" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return clk
+}
+
+# Collect the scan flip-flops with their placed centres and domains
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst [clock_domain $inst]]
 }
 set total [llength $flops]
 if {$total < $scan_chains} { error "only $total scan flip-flops for $scan_chains chains" }
+
+# Order one half column by height, keeping each gate's flip-flops together
+set group_gap [expr {15.0 * [$block getDbUnitsPerMicron]}]
+proc order_half {entries direction} {
+  global group_gap
+  set entries [lsort -integer -index 1 $entries]
+  set units {}
+  set by_domain [dict create]
+  foreach entry $entries {
+    set domain [lindex $entry 3]
+    if {$domain eq "clk"} {
+      lappend units [list [lindex $entry 1] [list $entry]]
+    } else {
+      dict lappend by_domain $domain $entry
+    }
+  }
+  dict for {domain members} $by_domain {
+    set run {}
+    foreach entry $members {
+      if {[llength $run] && [lindex $entry 1] - [lindex $run end 1] > $group_gap} {
+        lappend units [list [lindex $run [expr {[llength $run] / 2}] 1] $run]
+        set run {}
+      }
+      lappend run $entry
+    }
+    lappend units [list [lindex $run [expr {[llength $run] / 2}] 1] $run]
+  }
+  # Blocks and single flip-flops go in order of height, so that the chain
+  # still begins and ends near its pins on the south edge
+  set units [lsort -integer -index 0 $units]
+  set order {}
+  foreach unit $units { lappend order {*}[lindex $unit 1] }
+  if {$direction eq "decreasing"} { set order [lreverse $order] }
+  return $order
+}
 
 # Cut the die into one column per chain, west to east, with equal counts
 set flops [lsort -integer -index 0 $flops]
@@ -56,11 +107,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
 
   # Order each column up its west half and back down its east half, so that
-  # the chain starts and ends at the south edge near the scan pins
+  # the chain starts and ends at the south edge near the scan pins. Within a
+  # half, the flip-flops of one clock gate follow one another: each run of a
+  # gate's flip-flops without a gap of more than group_gap in height is
+  # placed as one block at its median height, ordered by height inside.
+  # Links between domains then number about two a block instead of one in
+  # every two flip-flops, and a link inside a domain needs no hold padding.
   set half [expr {$length / 2}]
-  set west [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $column $half end]]
-  set order [concat $west $east]
+  set order [concat [order_half [lrange $column 0 [expr {$half - 1}]] increasing] \
+    [order_half [lrange $column $half end] decreasing]]
 
   # Connect scan_in, each flip-flop's QN to the next SI, and the last QN to scan_out
   set previous [port_net "scan_in\[$chain\]"]
