@@ -370,11 +370,33 @@ TT against the limit of 60 ps.
 
 The tree builder also counts every clock gate as a macro sink, and clocks
 the 148 gates from a shallow tree beside the nine-level register tree. The
-registers behind a gate then arrive up to about 50 ps before the others.
-The clock tree stage measures each gate's registers and puts a chain of
-``BUFx2`` delay cells in front of the gate's clock pin to take up the
-difference. Run 03 placed 62 such cells and left every gated group within
-20.3 ps of the mean.
+registers behind a gate then arrive up to about 50 ps before the others
+(run 09: 16.4 ps late to 46.5 ps early at SS, 0.4 ps late to 25.4 ps early
+at FF). The clock tree stage measures each gate's registers at SS and at
+FF and puts a chain of up to four ``BUFx2`` delay cells in front of the
+gate's clock pin. One cell delays 22.7, 27.6 or 35.5 ps at SS and 11.2,
+12.8 or 15.5 ps at FF, as its flavour is SLVT, LVT or RVT (run 09), so a
+chain of mixed flavours reaches an offset in steps of a few ps. For each
+gate the stage takes the chain that leaves the smaller of the two largest
+offsets, at SS and at FF, because a path between a gated group and the
+register tree must meet setup at SS and hold at FF. It then measures again
+and corrects each gate once by what its first chain left. In run 09 this
+left every gated group between 16.4 ps late and 10.0 ps early at SS and
+between 2.9 ps late and 10.3 ps early at FF, with 84 delay cells. The
+group that stays 16.4 ps late at SS has no chain, and a chain only delays.
+Release 1.0 used chains of one flavour with a guessed cell delay, and left
+the groups between 14.3 ps late and 24.1 ps early at SS.
+
+The gates' tree leaves the register tree at the root. A path between a
+gated register and an ungated one, or a register of another gate, shares
+little of its two clock paths, and the 5% derate of the unshared part
+each way (about 20 ps at FF on this tree) counts against its hold besides
+the skew; inside one leaf net it counts nothing. A scan link is the
+shortest such path, so the chains keep each gate's flip-flops together
+(section Scan). Feeding the gates from register tree nets instead, so that
+the two paths share more, was tried in run 09 and dropped: the nets whose
+arrival suits a gate lie up to 60 um from it, and the groups came out
+between 111 ps late and 79 ps early at SS.
 
 Clock gating uses only ``sre_clock_gate``, an ``ICGx1_ASAP7_75t_R`` whose
 test enable is ``scan_en``, for groups of 16 or more data flip-flops with
@@ -1056,10 +1078,24 @@ Every flip-flop is a scan flip-flop. The floorplan stage swaps each
 ``scan_replace`` fails on ASAP7. The stitch after global placement orders
 them into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i takes
 the i-th sixteenth of the flip-flops counted from west to east and runs
-north and back, so both of its ends lie near its pins. In run 02 the 16
-chains cover all 13,386 scan flip-flops with 836 to 837 each, 0.12%
-apart against the limit of 5%. A shift at 100 MHz then takes 8.4 us per
-load.
+north up the west half of its column and back down the east half, so both
+of its ends lie near its pins. In run 02 the 16 chains cover all 13,386
+scan flip-flops with 836 to 837 each, 0.12% apart against the limit of 5%.
+A shift at 100 MHz then takes 8.4 us per load.
+
+Within each half column the flip-flops of one clock gate follow one
+another. The gate that drives each clock pin is known before the tree is
+built, so the stitch takes each run of one gate's flip-flops with no gap of
+more than 15 um in height as one block, and orders the blocks and the
+ungated flip-flops by height, a block at its median. A link between two
+flip-flops of one clock domain shares all of its clock path but the last
+levels, and needs no hold buffer unless its two leaves differ (section
+Clocking). On the placement of run 09, 11,674 of the 13,370 links between
+two flip-flops stay inside one domain, against 7,781 when the order
+followed height alone, links between two gates fall from 5,000 to 1,434
+and links between a gate and the register tree from 589 to 262. The links
+grow from 30.9 mm to 52.8 mm of distance between flip-flops, in a routed
+total near 600 mm.
 
 ``SDFHx1`` has only a QN output, so each stage inverts. The scan shift
 simulation expects ``scan_out[i]`` to follow ``scan_in[i]`` after the

@@ -227,46 +227,219 @@ foreach entry $sram_clock_pins {
     $count [$net getName] [expr {($arrival + $count * $chain_cell_delay + $sram_buffer_delay) * 1e12}]]
 }
 
-# Delay each clock gate until the registers behind it are clocked with the rest
+# Balance each clock gate's registers against the register tree
 # The tree builder puts the gates on a shallow tree beside the register tree
-# and leaves the registers behind them up to about 50 ps early. A chain of delay
-# cells in front of each gate's clock pin takes up the difference, in two
-# passes: the first with a guessed cell delay, the second with the measured.
-set delay_guess 20e-12
-proc gate_offset {inst} {
-  global register_mean
-  set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} { return "" }
-  lassign [register_tree $gated_net] gated_nets gated_sinks
-  if {![llength $gated_sinks]} { return "" }
-  return [expr {$register_mean - [mean [lmap iterm $gated_sinks {rise_arrival $iterm}]]}]
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-foreach pass {1 2} {
-  set offsets {}
-  foreach inst $gates {
-    set offset [gate_offset $inst]
-    if {$offset eq ""} continue
-    lappend offsets $offset
-    set count [expr {int(floor($offset / $delay_guess))}]
-    if {$count > 0} { insert_delay $inst $count }
-  }
-  puts [format "Pass %d: gated registers %.1f to %.1f ps early, %d delay cells in all" $pass \
-    [expr {[tcl::mathfunc::min {*}$offsets] * 1e12}] [expr {[tcl::mathfunc::max {*}$offsets] * 1e12}] $delay_cells]
+# and leaves the registers behind them up to about 50 ps early. A chain of
+# delay cells in front of each gate's clock pin takes up the difference. One
+# BUFx2 delays about 60 ps at SS, coarser than the offsets, but its three
+# threshold flavours differ by several ps, so a chain of a few cells with
+# flavours chosen for it reaches an offset in finer steps. The chain is
+# chosen for both corners at once, making the larger of the offsets left at
+# SS and at FF as small as it can be: a scan link or a short functional path
+# between a gated group and the register tree has to meet hold at FF, and
+# setup at SS.
+# Estimate the wires again and bring late and early arrivals up to date
+proc retime {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+proc rise_arrival_early {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL"} { error "[$iterm getName] not found by the timer" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+  if {$path eq "NULL"} { error "no clock arrival at [$iterm getName]" }
+  return [$path arrival]
+}
+proc arrival_at {iterm corner} {
+  return [expr {$corner eq "slow" ? [rise_arrival $iterm] : [rise_arrival_early $iterm]}]
+}
+retime
+set register_means [dict create slow $register_mean fast [mean [lmap iterm $register_sinks {rise_arrival_early $iterm}]]]
+puts [format "Register tree mean clock arrival: %.1f ps at SS, %.1f ps at FF" \
+  [expr {[dict get $register_means slow] * 1e12}] [expr {[dict get $register_means fast] * 1e12}]]
 
-  # Measure the delay of one cell for the second pass
-  set chain_delays {}
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $delay_master} continue
-    lappend chain_delays [expr {[rise_arrival [$inst findITerm Y]] - [rise_arrival [$inst findITerm A]]}]
+set flavours {SL L R}
+set flavour_masters [dict create]
+foreach flavour $flavours {
+  dict set flavour_masters $flavour [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+}
+
+# The registers behind each gate, which the chains do not change
+set gates {}
+set gate_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  lassign [register_tree $gated_net] gated_nets sinks
+  if {![llength $sinks]} continue
+  lappend gates $inst
+  dict set gate_sinks [$inst getName] $sinks
+}
+
+# How much earlier a gate's registers are clocked than the register tree
+proc gate_offset {inst corner} {
+  global register_means gate_sinks
+  set sinks [dict get $gate_sinks [$inst getName]]
+  return [expr {[dict get $register_means $corner] - [mean [lmap iterm $sinks {arrival_at $iterm $corner}]]}]
+}
+
+# The delay cells in front of a gate, nearest the gate first
+proc chain_of {inst} {
+  set cells {}
+  set pin [$inst findITerm CLK]
+  while {1} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+    lappend cells $driver
+    set pin [$driver findITerm A]
   }
-  if {[llength $chain_delays]} { set delay_guess [mean $chain_delays] }
-  puts [format "  delay cell %.1f ps" [expr {$delay_guess * 1e12}]]
+  return $cells
+}
+proc chain_delay {inst corner} {
+  set cells [chain_of $inst]
+  if {![llength $cells]} { return 0.0 }
+  return [expr {[arrival_at [$inst findITerm CLK] $corner] - [arrival_at [[lindex $cells end] findITerm A] $corner]}]
+}
+proc remove_chain {inst} {
+  global block
+  set cells [chain_of $inst]
+  if {![llength $cells]} return
+  set feed [[[lindex $cells end] findITerm A] getNet]
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  foreach cell $cells {
+    set out_net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
+  }
+  $pin connect $feed
+}
+proc build_chain {inst chain} {
+  global flavour_masters
+  remove_chain $inst
+  if {![llength $chain]} return
+  insert_delay $inst [llength $chain]
+  foreach cell [chain_of $inst] flavour $chain {
+    $cell swapMaster [dict get $flavour_masters $flavour]
+  }
+}
+
+# The offsets that the tree builder left
+proc offset_range {label} {
+  global gates
+  foreach corner {slow fast} {
+    set values [lmap inst $gates {gate_offset $inst $corner}]
+    lappend parts [format "%.1f to %.1f ps at %s" [expr {[tcl::mathfunc::min {*}$values] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$values] * 1e12}] [expr {$corner eq "slow" ? "SS" : "FF"}]]
+  }
+  puts "$label: gated registers [join $parts {, }] early, [llength $gates] gates"
+}
+retime
+offset_range "Tree as built"
+
+# First pass: chains of the middle flavour at a guessed cell delay, which
+# also serve to measure each flavour's delay at both corners
+set delay_guess 60e-12
+foreach inst $gates {
+  set count [expr {int(round([gate_offset $inst slow] / $delay_guess))}]
+  if {$count > 0} { build_chain $inst [lrepeat $count L] }
+}
+retime
+set cell_delay [dict create]
+set chained {}
+foreach inst $gates {
+  if {[llength [chain_of $inst]]} { lappend chained $inst }
+}
+if {![llength $chained]} { error "no gate needed a delay cell, so no cell delay was measured" }
+foreach flavour $flavours {
+  foreach inst $chained {
+    foreach cell [chain_of $inst] { $cell swapMaster [dict get $flavour_masters $flavour] }
+  }
+  retime
+  foreach corner {slow fast} {
+    set per_cell {}
+    foreach inst $chained {
+      lappend per_cell [expr {[chain_delay $inst $corner] / [llength [chain_of $inst]]}]
+    }
+    dict set cell_delay $flavour $corner [mean $per_cell]
+  }
+  puts [format "  BUFx2 %s delay cell: %.1f ps at SS, %.1f ps at FF" $flavour \
+    [expr {[dict get $cell_delay $flavour slow] * 1e12}] [expr {[dict get $cell_delay $flavour fast] * 1e12}]]
+}
+foreach inst $chained {
+  foreach cell [chain_of $inst] { $cell swapMaster [dict get $flavour_masters L] }
+}
+retime
+
+# Every chain of up to max_chain cells, as counts of each flavour, with its
+# delay at both corners
+set max_chain 4
+set choices {}
+for {set fast_cells 0} {$fast_cells <= $max_chain} {incr fast_cells} {
+  for {set middle_cells 0} {$fast_cells + $middle_cells <= $max_chain} {incr middle_cells} {
+    for {set slow_cells 0} {$fast_cells + $middle_cells + $slow_cells <= $max_chain} {incr slow_cells} {
+      set chain [concat [lrepeat $fast_cells SL] [lrepeat $middle_cells L] [lrepeat $slow_cells R]]
+      set delays {}
+      foreach corner {slow fast} {
+        set total 0.0
+        foreach flavour $chain { set total [expr {$total + [dict get $cell_delay $flavour $corner]}] }
+        lappend delays $total
+      }
+      lappend choices [list $chain {*}$delays]
+    }
+  }
+}
+
+# Second and third passes: for each gate, the offset it would have without
+# its chain, then the chain that leaves the smallest offset at both corners.
+# The third pass corrects each gate by what the second left.
+set correction [dict create]
+foreach pass {2 3} {
+  foreach inst $gates {
+    set name [$inst getName]
+    set bare_slow [expr {[gate_offset $inst slow] + [chain_delay $inst slow]}]
+    set bare_fast [expr {[gate_offset $inst fast] + [chain_delay $inst fast]}]
+    if {[dict exists $correction $name]} {
+      lassign [dict get $correction $name] error_slow error_fast
+      set bare_slow [expr {$bare_slow + $error_slow}]
+      set bare_fast [expr {$bare_fast + $error_fast}]
+    }
+    set best ""
+    foreach choice $choices {
+      lassign $choice chain delay_slow delay_fast
+      set left [expr {max(abs($bare_slow - $delay_slow), abs($bare_fast - $delay_fast))}]
+      if {$best eq "" || $left < $best_left - 1e-13} {
+        set best $choice
+        set best_left $left
+      }
+    }
+    lassign $best chain delay_slow delay_fast
+    dict set predicted $name [list [expr {$bare_slow - $delay_slow}] [expr {$bare_fast - $delay_fast}]]
+    set present [lmap cell [chain_of $inst] {regsub {^BUFx2_ASAP7_75t_} [[$cell getMaster] getName] {}}]
+    if {[lsort $chain] ne [lsort $present]} {
+      build_chain $inst $chain
+    }
+  }
+  retime
+  foreach inst $gates {
+    set name [$inst getName]
+    lassign [dict get $predicted $name] want_slow want_fast
+    set error_slow [expr {[gate_offset $inst slow] - $want_slow}]
+    set error_fast [expr {[gate_offset $inst fast] - $want_fast}]
+    if {[dict exists $correction $name]} {
+      lassign [dict get $correction $name] old_slow old_fast
+      set error_slow [expr {$error_slow + $old_slow}]
+      set error_fast [expr {$error_fast + $old_fast}]
+    }
+    dict set correction $name [list $error_slow $error_fast]
+  }
+  set cells [tcl::mathop::+ 0 {*}[lmap inst $gates {llength [chain_of $inst]}]]
+  offset_range "Pass $pass, $cells delay cells in all"
 }
 
 # Legalize the tree buffers
@@ -286,11 +459,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold at both corners
-# The hold margin covers the gap between placement estimates and extracted
-# wires; the SRAM input pins need about 50 ps of hold at every corner.
+# Repair setup, then hold at both corners, with the margin that settings.tcl
+# explains; the SRAM input pins need about 50 ps of hold at every corner.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin_cts -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
