@@ -68,6 +68,17 @@ proc data_cells {path_end} {
   return $cells
 }
 
+# The register that launches a path, where it is a scan flip-flop
+# A scan link from QN to SI has no data cell but its hold buffers, which are
+# already of the slowest flavour, so a hold miss left there can only be
+# taken up by a slower launching flip-flop.
+proc launch_register {path_end} {
+  set pin [get_property [lindex [get_property $path_end points] 0] pin]
+  set inst [$pin instance]
+  if {$inst eq "NULL" || ![string match SDFH* [get_property $inst ref_name]]} { return {} }
+  return [list [get_full_name $inst]]
+}
+
 set swaps 0
 set slower {SL L L R}
 set faster {R L L SL}
@@ -78,7 +89,7 @@ for {set round 0} {$round < 20} {incr round} {
   if {![llength $ends]} break
   set changed 0
   foreach path_end $ends {
-    foreach name [data_cells $path_end] {
+    foreach name [concat [data_cells $path_end] [launch_register $path_end]] {
       set inst [get_cells $name]
       set master [get_property $inst ref_name]
       set flavour [flavour_of $master]

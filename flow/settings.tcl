@@ -46,9 +46,25 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
 
-# Hold repair margins, ps, after the clock tree and after global route
-set hold_margin_cts 10
-set hold_margin_global_route 10
+# Hold repair margins, ps
+# Global route repairs hold last, on its own estimate of the wires, so its
+# margin stands for the gap between that estimate and the extracted wires.
+# On the routed rebuild of release 1.0 (run 09, make hold-gap), the 103
+# endpoints whose global-route estimate lay under 10 ps at FF came out at most
+# 3.1 ps worse when extracted, and 99% of the 2,442 between 10 and 15 ps at
+# most 4.5 ps worse (largest 7.1). Release 1.0 repaired to 10 ps and its
+# worst extracted endpoint lay at 5.6 ps. A margin of 6 ps covers the first
+# group with 3 ps to spare and the 99th percentile of the second; the ECO
+# stage takes up what is left, by threshold flavour.
+# The clock tree stage repairs on a rougher estimate from placement (99% of
+# endpoints within 10.5 ps of the extracted, largest 20 ps), and global
+# route repairs again after it, so its margin does not try to cover the
+# gap: a link that the placement estimate puts a few ps short but the
+# global-route estimate does not then gets no buffer. At 2 ps, 1,101 buffers came
+# after the clock tree and 386 after global route, against 1,549 and 112 at
+# 5 ps (run 09, both with 5 ps after global route).
+set hold_margin_cts 2
+set hold_margin_global_route 6
 
 # Global routing: part of each layer kept for the detailed router
 # M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more

@@ -55,13 +55,23 @@ if {![dict size $estimated] || ![dict size $extracted]} {
 }
 
 # Endpoints in both readings, and the estimate's slack minus the extracted
+# and the same by the estimate's slack, since the repair leaves the endpoints
+# that it buffered just above its margin
 set gaps {}
 set scan_gaps {}
+set bins {5 10 15 30}
+set binned [dict create]
 dict for {pin slack} $extracted {
   if {![dict exists $estimated $pin]} continue
   set gap [expr {[dict get $estimated $pin] - $slack}]
   lappend gaps $gap
   if {[string match */SI $pin]} { lappend scan_gaps $gap }
+  foreach top $bins {
+    if {[dict get $estimated $pin] < $top} {
+      dict lappend binned $top $gap
+      break
+    }
+  }
 }
 proc quantile {values fraction} {
   set sorted [lsort -real $values]
@@ -82,6 +92,14 @@ foreach {label values} [list "All endpoints" $gaps "SI pins" $scan_gaps] {
   say [format "%-14s estimate minus extracted: mean %.2f ps, median %.2f, 99%% %.2f, largest %.2f, smallest %.2f" \
     $label [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [quantile $values 0.5] \
     [quantile $values 0.99] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+}
+set bottom "below"
+foreach top $bins {
+  if {![dict exists $binned $top]} continue
+  set values [dict get $binned $top]
+  say [format "Estimated slack %s %s ps: %d endpoints, gap median %.2f ps, 99%% %.2f, largest %.2f" \
+    $bottom $top [llength $values] [quantile $values 0.5] [quantile $values 0.99] [tcl::mathfunc::max {*}$values]]
+  set bottom "from $top to"
 }
 say [format "Worst hold slack at FF: %.2f ps estimated, %.2f ps extracted" \
   [tcl::mathfunc::min {*}[dict values $estimated]] [tcl::mathfunc::min {*}[dict values $extracted]]]
