@@ -83,54 +83,62 @@ set swaps 0
 set slower {SL L L R}
 set faster {R L L SL}
 
-# Hold: make a data cell slower, keeping setup met
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0 -scenes fast]
-  if {![llength $ends]} break
-  set changed 0
-  foreach path_end $ends {
-    foreach name [concat [data_cells $path_end] [launch_register $path_end]] {
-      set inst [get_cells $name]
-      set master [get_property $inst ref_name]
-      set flavour [flavour_of $master]
-      if {$flavour eq "" || $flavour eq "R"} continue
-      set target [with_flavour $master [dict get $slower $flavour]]
-      replace_cell $inst $target
-      if {[sta::worst_slack_cmd max] < 0} {
-        replace_cell $inst $master
-        continue
-      }
-      incr swaps
-      incr changed
-      break
-    }
+# Swap flavours along the failing paths of one kind, hold or setup
+# The cells of every failing path are listed before any swap, because a
+# swap leaves the path objects of that query stale. A swap stands only if
+# the other kind's worst slack stays at or above zero, or above what it
+# was before the swap where it already failed: a design that misses both
+# at once (run 10) could otherwise swap nothing.
+proc repair_by_flavour {kind} {
+  global swaps slower faster
+  if {$kind eq "hold"} {
+    set delay min
+    set other max
+    set scene fast
+    set table $slower
+    set last R
+  } else {
+    set delay max
+    set other min
+    set scene slow
+    set table $faster
+    set last SL
   }
-  if {!$changed} break
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 50 -slack_max 0 -scenes $scene]
+    if {![llength $ends]} break
+    set candidates {}
+    foreach path_end $ends {
+      set names [data_cells $path_end]
+      if {$kind eq "hold"} { lappend names {*}[launch_register $path_end] }
+      lappend candidates $names
+    }
+    set changed 0
+    foreach names $candidates {
+      foreach name $names {
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set flavour [flavour_of $master]
+        if {$flavour eq "" || $flavour eq $last} continue
+        set before [sta::worst_slack_cmd $other]
+        replace_cell $inst [with_flavour $master [dict get $table $flavour]]
+        if {[sta::worst_slack_cmd $other] < min(0.0, $before)} {
+          replace_cell $inst $master
+          continue
+        }
+        incr swaps
+        incr changed
+        break
+      }
+    }
+    if {!$changed} break
+  }
 }
 
-# Setup: make a data cell faster, keeping hold met
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0 -scenes slow]
-  if {![llength $ends]} break
-  set changed 0
-  foreach path_end $ends {
-    foreach name [data_cells $path_end] {
-      set inst [get_cells $name]
-      set master [get_property $inst ref_name]
-      set flavour [flavour_of $master]
-      if {$flavour eq "" || $flavour eq "SL"} continue
-      set target [with_flavour $master [dict get $faster $flavour]]
-      replace_cell $inst $target
-      if {[sta::worst_slack_cmd min] < 0} {
-        replace_cell $inst $master
-        continue
-      }
-      incr swaps
-      incr changed
-      break
-    }
-  }
-  if {!$changed} break
+# Hold first, then setup, twice over
+foreach pass {1 2} {
+  repair_by_flavour hold
+  repair_by_flavour setup
 }
 
 puts "Swapped the threshold flavour of $swaps cells"
