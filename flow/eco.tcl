@@ -141,6 +141,48 @@ foreach pass {1 2} {
   repair_by_flavour setup
 }
 
+# Slew: the driver of a net whose slew misses its limit gets a faster
+# flavour, which drives harder on the same footprint, where hold stays at
+# or above zero or above its value before. In run 10 a BUFx10 driving 82
+# loads over a long route missed the FF limit by 12 ps at 18 pins.
+proc slew_drivers {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)(?:\s+\([^)]*\))?\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [[$iterm getInst] getName]] < 0} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $drivers
+}
+for {set round 0} {$round < 2} {incr round} {
+  set drivers [slew_drivers]
+  if {![llength $drivers]} break
+  foreach name $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set flavour [flavour_of $master]
+    if {$flavour eq "" || $flavour eq "SL"} continue
+    set before [sta::worst_slack_cmd min]
+    replace_cell $inst [with_flavour $master [dict get $faster $flavour]]
+    if {[sta::worst_slack_cmd min] < min(0.0, $before)} {
+      replace_cell $inst $master
+      continue
+    }
+    puts "Slew: $name from $master to [get_property $inst ref_name]"
+    incr swaps
+  }
+}
+report_check_types -max_slew -violators
+
 puts "Swapped the threshold flavour of $swaps cells"
 report_slack "After the ECO"
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
