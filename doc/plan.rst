@@ -398,6 +398,15 @@ the two paths share more, was tried in run 09 and dropped: the nets whose
 arrival suits a gate lie up to 60 um from it, and the groups came out
 between 111 ps late and 79 ps early at SS.
 
+Hold is repaired twice: after the tree on the placement estimate of the
+wires, to a margin of 2 ps, and after global route on the routed
+estimate, to 6 ps. The second margin stands for the gap between the
+global route estimate and the extracted wires, measured on the routed
+rebuild of release 1.0 (run 09); the placement estimate is too rough to
+set a margin from. Release 1.0 repaired to 10 ps at both stages and
+inserted 6,617 and 305 hold buffers, 5,839 of the first on SI pins. Run 10
+inserted 1,101 and 512.
+
 Clock gating uses only ``sre_clock_gate``, an ``ICGx1_ASAP7_75t_R`` whose
 test enable is ``scan_en``, for groups of 16 or more data flip-flops with
 one load enable. No register that needs reset is gated, and there is no
