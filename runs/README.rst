@@ -106,3 +106,25 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 0
      - 194.40
      - 81,211
+   * - `09 <09_hold_buffers.rst>`_
+     - b25ff7b
+     - 6
+     - rebuild of release 1.0 through the ECO stage; the new flow judged at the clock tree and global route
+     - +13.4
+     - 0
+     - +5.6 ps (FF)
+     - 0
+     - not run
+     - 194.40
+     - 81,211 (rebuild)
+   * - `10 <10_release_1_1.rst>`_
+     - b25ff7b
+     - 6
+     - GDS, whole sign-off, release 1.1 candidate; ECO fixed and rerun after a crash, so not one uninterrupted run
+     - +7.4
+     - 0
+     - +0.4 ps (FF)
+     - 0
+     - 0
+     - 194.40
+     - 75,952

@@ -6,15 +6,18 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design, run 08](runs/08_release.png)
+![Routed design, run 10](runs/10_release_1_1.png)
 
-The design is signed off: run 08, one `make THREADS=8 signoff` in a clean
-checkout at commit 008cdc9 with an empty build folder, rebuilt the design
-to GDS and the hand-off views without a stop and gave **SIGNOFF PASS** from
-`signoff run signoff/huila_sre.toml`, every check (29 pass; frozen,
-antenna, rebuilt, levels and faults have nothing to judge, for the reasons
-in run 08). The project's own checks passed in the same target. Figures of
-SRAM paths rest on typical-only SRAM views and are estimates.
+Release 1.0 (run 08, tag `v1.0` at commit 008cdc9) is the signed-off
+design: one `make THREADS=8 signoff` in a clean checkout with an empty
+build folder rebuilt it to GDS and the hand-off views without a stop and
+gave **SIGNOFF PASS** from `signoff run signoff/huila_sre.toml`, and every
+own check passed. Figures of SRAM paths rest on typical-only SRAM views
+and are estimates.
+
+Release 1.1, which removes most of release 1.0's hold buffers, is not yet
+made: its candidate, run 10, gave **SIGNOFF FAIL** on one check, `electrical` (slew at FF on 18 pins of one net), with the other 27 checks passing and every own check passing. The figures below are release
+1.0's where a row names run 08, and the candidate's where it names run 10.
 
 The RTL is frozen at commit b25ff7b, and no run since has called for an
 RTL change. The frozen floorplan is a square die of 196.56 um (38,635.8
@@ -22,12 +25,80 @@ um2) around a core of 194.40 um (37,791.4 um2), sized for 53% utilization
 with the scan flip-flops counted, and the specification's limits hold the
 die area to that outline.
 
+## Release 1.1 candidate
+
+Commit 8b588ad is the candidate for release 1.1. It removes most of the
+hold buffers of release 1.0 at their cause, with the RTL, outline, pins,
+macros, power grid, modes and limits unchanged:
+
+- The scan chains keep each clock gate's flip-flops together within each
+  half column, so that 11,674 of the 13,370 links between two flip-flops
+  stay inside one clock domain (7,781 before). A link between two domains
+  shares little of its two clock paths, and the 5% derate of the rest cost
+  it hold whatever its skew (run 09).
+- The clock tree stage balances each gate's registers against the register
+  tree at SS and FF with chains of up to four `BUFx2` cells of mixed
+  threshold flavours.
+- Hold is repaired to 2 ps after the clock tree and to 6 ps after global
+  route, instead of 10 ps at both. The second margin comes from the gap
+  between the global route estimate and the extracted wires, measured on
+  the routed rebuild of release 1.0 (run 09, `make hold-gap`).
+- The ECO stage lists the failing paths before it swaps, weighs setup and
+  hold against each other when both fail, may slow a scan link's
+  launching flip-flop, and gives a net that misses its slew limit a faster
+  driver.
+- `make hold-buffers` counts the hold buffers by stage, the pin that each
+  chain of them reaches and the clock leaves of each scan link, and holds
+  them to 2,000.
+
+Run 10 started as one `make THREADS=8 signoff` from an empty build
+folder at commit 015aa44. The ECO stage stopped with a crash in OpenSTA on
+the routed design, which missed setup by 11.7 ps and hold by 4.5 ps. The
+ECO was fixed (53e4c87, 64cc898) and the run went on from the routed
+database in the same folder at 8b588ad. It is therefore not the one
+uninterrupted clean run that a release needs, and release 1.1 waits for
+that run (`runs/10_release_1_1.rst`).
+
+Hold buffers fell from 6,922 in release 1.0 to 1,613 (1,101 after the
+clock tree, 512 after global route, none in the ECO stage). The 518
+that remain on input ports are needed by the port budgets (run 09). Run 10
+compares every sign-off figure with release 1.0 (`runs/10_release_1_1.rst`).
+
+| Figure | Release 1.0, run 08 | Candidate, run 10 |
+|---|---|---|
+| Hold buffers (at most 2,000) | 6,922 | 1,613 (`make hold-buffers`) |
+| Setup, func and mbist, SS and FF | +13.4 ps, +273.1 ps | +7.4 ps, +272.5 ps |
+| Hold, SS, TT, FF | +15.7, +11.9, +5.6 ps | +11.9, +6.5, +0.45 ps |
+| Slew at FF | met | 18 pins of one net at 0.332 ns against 0.32 ns (fails) |
+| Clock pin slew at TT, port register skew | 49.6 ps, 32.6 ps | 52.8 ps, 43.7 ps |
+| Placed cells, cell area | 81,211, 11,588.9 um2 | 75,952, 11,205.5 um2 |
+| Power at the workload, leakage of the cells | 102.07 mW, 109.2 uW | 102.13 mW, 109.1 uW |
+| Wire, detailed route time and memory | 595,049 um, 4,781 s, 31.5 GB | 613,429 um, 5,282 s, 30.9 GB |
+
+The slew miss cannot stand in `signoff/pending`: sign-off accepts one list
+of open items, and the locked testbench list `tb/pending` is that one
+(`SIGNOFF ERROR: there are two lists of open items`). It is listed here and
+in run 10 instead. The candidate is not tagged.
+
+Open at the candidate, each listed again below with its figure: the cell
+count of 72,742 against the estimate of 50,000, the SRAM figures that
+rest on typical-only views, the four-state simulation that runs on the
+netlist only, three surviving mutants, the memory that detailed routing
+needs, an abstract that cannot describe the L-shaped outline, and the
+memory test start that `mbist_mode` ends early, which has no test; and
+the slew at FF on one net, which `signoff/pending` lists. The release
+needs the tools listed under Tools.
+
+The hand-off views and how to use them are described in the integration
+guide, *Integration of huila-sre*.
+
 ## Release 1.0
 
-Release 1.0 is commit 008cdc9, tagged `v1.0`. Run 08 is its release run,
-and every figure below comes from it unless a row names another run.
-The commits after the tag change only documents and run records, which no
-flow stage reads.
+Release 1.0 is commit 008cdc9, tagged `v1.0`. Run 08 is its release run.
+Its flow inputs are unchanged up to commit 71fe551, which run 09 rebuilt
+through detailed routing with the same hold buffers (6,617 and 305), wire
+length (595,049 um) and slacks at the ECO stage (+13.4 ps setup, +5.6 ps
+hold) as run 08.
 
 Signed off at that commit: every check of `signoff run` (SIGNOFF PASS),
 and the own checks of `make signoff`, which are the floorplan and scan
@@ -84,9 +155,9 @@ no row. These are open:
   the specification accepts, synthesis gives 72,742 cells, and the plan
   carries that as the block's size, with the split by unit (section Units
   of the plan). The banks, with their event queues and pending state, hold
-  42,529 cells and the lanes 22,369. Hold repair added 6,617 buffers
-  after the clock tree and 305 after global route, mostly on scan
-  links at FF, for 81,211 placed cells.
+  42,529 cells and the lanes 22,369. Hold repair added 1,101 buffers
+  after the clock tree and 512 after global route (6,617 and 305 in
+  release 1.0), for 75,952 placed cells.
 - The SRAMs have only typical timing views and no layout in the kit, so
   their timing, power and static drop are estimates, and DRC and LVS treat
   them as black boxes.
@@ -111,6 +182,17 @@ no row. These are open:
 - Detailed routing takes 31.5 GB of the machine's 47 GB at eight
   threads (run 08), so it must run alone: in run 05 a second rebuild beside
   a sign-off run was stopped there by the kernel's out-of-memory killer.
+- The hold margin of 6 ps after global route rests on one measurement, on
+  the routed rebuild of release 1.0 (run 09), and the global route estimate
+  itself moved by up to 5 ps between two routes of the same database
+  there. The ECO stage takes up a miss beyond it by threshold flavour.
+- The chains by clock gate lengthen the links between flip-flops from
+  30.9 mm to 52.8 mm of distance, and one clock gate's registers stay
+  16.4 ps late at SS after balancing, because a delay chain only delays
+  (run 09). The delay chains ahead of the SRAM clock buffers are sized
+  with a guessed 60 ps a cell, where the cell measures 27.6 ps at SS, so
+  an SRAM clock pin with such a chain arrives earlier than the clock tree
+  stage prints; sign-off times it as built.
 - The abstract cannot give the block an L-shaped outline, because the
   kit's technology LEF has no `OVERLAP` layer. The top level must place
   its monitor in the keep-out before the rest, overlapping the block's
@@ -137,8 +219,10 @@ The test command, which `.ci/run` calls:
 early sign-off on that database and the floorplan checks with their faulty
 inputs. At commit 2f7de41 it passed all six steps in 421 s with an empty
 HOME, at commit fc3c381 it passed all six again, run in a fresh clone
-beside a flow build, and at commit fa58873, after release 1.0, it passed
-all six in 534 s in a fresh clone with an empty HOME.
+beside a flow build, at commit fa58873, after release 1.0, it passed
+all six in 534 s in a fresh clone with an empty HOME, and at commit
+5eceaa5, with the scan chains by clock gate, all six in 692 s in a fresh
+clone with an empty HOME, beside a detailed route.
 
 Other targets:
 
@@ -158,6 +242,8 @@ Other targets:
 | `make check-vt`, `make clock-report` | SLVT share of cells, and clock skew and insertion delay at SS and FF |
 | `make check-views`, `make check-views-bad` | the abstract (pins, keep-out, supplies) and the agreement of netlist, LEF and Liberty ports, and both checks on faulty copies |
 | `make worst-paths` | the worst setup and hold path of each mode at each corner, with an excerpt for the run record |
+| `make hold-buffers`, `make hold-buffers-bad` | hold buffers by stage, by the pin that each chain of them reaches and by the clock leaves of each scan link, held to 2,000; and the same count held to 100, which must fail |
+| `make hold-gap` | hold slack at FF on the repair stages' wire estimates against the extracted wires, the measurement behind the hold margins |
 
 `build/` holds every result and is never committed. Each flow stage reruns
 only when the content of its inputs changes.
