@@ -16,7 +16,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# Slew at the loads of a wide net came out up to 24% above this estimate
+# once extracted (run 10: 99% of pins estimated at 225 to 275 ps within
+# 1.23 times, at most 1.24; one BUFx10 net of 82 loads estimated at 267 ps
+# read 330 ps against the 320 ps limit at FF). Repair against 75% of the
+# limit, so that such a net is split before it is routed.
+repair_design -slew_margin 25
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_global_route -max_buffer_percent 30
 
