@@ -404,8 +404,17 @@ estimate, to 6 ps. The second margin stands for the gap between the
 global route estimate and the extracted wires, measured on the routed
 rebuild of release 1.0 (run 09); the placement estimate is too rough to
 set a margin from. Release 1.0 repaired to 10 ps at both stages and
-inserted 6,617 and 305 hold buffers, 5,839 of the first on SI pins. Run 10
-inserted 1,101 and 512.
+inserted 6,617 and 305 hold buffers, 5,839 of the first on SI pins.
+Release 1.1 (run 11) inserts 1,101 and 512, and the ECO stage none.
+
+Global route also repairs slew, against 75% of the limit of 320 ps. On the
+routed database of run 10, slew at the loads of wide nets read up to 1.24
+times the global route estimate once extracted, and one net of 82 loads
+behind a ``BUFx10``, estimated at 267 ps, read 330 ps at FF. With the
+margin, that stage splits such nets before detailed routing; on the clock
+tree database of run 10 it buffered 39 nets with 73 buffers and left the
+worst estimate at 238 ps, and sign-off read a worst slew of 0.276 ns at FF
+on release 1.1 (run 11).
 
 Clock gating uses only ``sre_clock_gate``, an ``ICGx1_ASAP7_75t_R`` whose
 test enable is ``scan_en``, for groups of 16 or more data flip-flops with

@@ -128,3 +128,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 0
      - 194.40
      - 75,952
+   * - `11 <11_release_1_1.rst>`_
+     - b25ff7b
+     - 6
+     - GDS, whole sign-off, release 1.1 from a fresh clone with an empty build folder
+     - +3.2
+     - 0
+     - +0.1 ps (FF)
+     - 0
+     - 0
+     - 194.40
+     - 76,002

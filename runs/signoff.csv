@@ -6,16 +6,16 @@ huila_sre,bench_puts_per_cycle,4
 huila_sre,bench_restart_cycles,128
 huila_sre,bench_window_begin_ns,12303
 huila_sre,bench_window_end_ns,14873
-huila_sre,cell_area_um2,11205.5
+huila_sre,cell_area_um2,11213.7
 huila_sre,core_area_um2,37791.4
 huila_sre,die_area_um2,38635.8
 huila_sre,die_squareness_um,0
 huila_sre,excepted_endpoints,0
 huila_sre,exceptions,4
-huila_sre,hold_slack_ns,0.00045
+huila_sre,hold_slack_ns,0.000123
 huila_sre,period_ns,1.25
-huila_sre,power_mw,102.126
-huila_sre,setup_slack_ns,0.007385
+huila_sre,power_mw,102.128
+huila_sre,setup_slack_ns,0.003248
 huila_sre,synth_cells,72742
 huila_sre,timed_endpoints,100901
-huila_sre,wire_length_um,613429
+huila_sre,wire_length_um,613603

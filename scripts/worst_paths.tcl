@@ -91,6 +91,15 @@ foreach master $macro_masters {
   read_liberty $lib_dir/$master.lib
 }
 
+# Read the parasitics before the constraints: the port budgets count from a
+# register at the mean clock arrival (at_mean_arrival), which the constraints
+# choose when they are read, and on unannotated wires they chose another
+# register (run 11: 227.8 ps at FF against sign-off's 218.9 ps, which moved
+# the worst port path by 8.9 ps). They are read again below, after the
+# constraints' loads and drivers.
+source $platform_dir/setRC.tcl
+read_spef $spef
+
 # Read the constraints, stopping at any warning
 set ::clock_tree_built 1
 tee -quiet -variable sdc_messages [list read_sdc $sdc_file]
