@@ -12,9 +12,10 @@ The column "Covered by" names what shows each fix: a testbench run, which
 you select with ``+test=NAME``, a check of ``signoff run`` given by its
 name (``goals``, ``gatesim``), a ``make`` target of the project, or a
 flow run. "Last passed" gives the run or commit in which it last passed.
-Run 08 is the ``make THREADS=8 signoff`` in a clean checkout at commit
-008cdc9, which ran all twelve testbench runs, the whole of ``signoff
-run`` and the project's own checks. Where no test shows part of a fix, the
+Run 11 is the ``make THREADS=8 signoff`` in a fresh clone at commit
+699eb4d (release 1.1), which ran all twelve testbench runs, the whole of
+``signoff run`` and the project's own checks, as run 08 did at commit
+008cdc9 (release 1.0). Where no test shows part of a fix, the
 row says so.
 
 Findings
@@ -41,7 +42,7 @@ Findings
        and in both alternating patterns, one of them with a full 26-bit
        offset that carries into the upper local address, and checks each
        put field by field.
-     - run 08
+     - run 11
    * - R2
      - With fire queues two deep and a rule that a queue must have room for
        every fire in flight, a bank took two events in three cycles when
@@ -53,7 +54,7 @@ Findings
      - ``+test=workload`` fires every event, on four banks in each cycle.
        It prints ``events_per_cycle`` and ``puts_per_cycle`` and fails
        below 4.0, and the ``goals`` check holds both figures to 4.0 or more.
-     - run 08
+     - run 11
    * - R3
      - Rows whose restored count already met the threshold fired during
        the sweep and waited there for queue room, which stretched a restart
@@ -66,7 +67,7 @@ Findings
        exactly once. It prints ``restart_cycles``, an upper bound taken at
        the ports, which the ``goals`` check holds to 128. The test itself
        does not fail on that figure.
-     - run 08
+     - run 11
    * - R4
      - With a 13-bit parked sum, two next-generation events of 5,000
        against a threshold of 10,000 parked 8,191, and the restored row
@@ -80,7 +81,7 @@ Findings
        parked sum of 9,999 fires only after one more event.
        ``+test=contention`` saturates a count at a threshold of 32,767 and
        restores a saturated parked sum.
-     - run 08
+     - run 11
    * - R5
      - The live SRAM has no reset and memory test leaves its patterns, so
        the first sweep added garbage parked sums, fired rows without any
@@ -98,7 +99,7 @@ Findings
        nonzero parked sums, and fails on any fire without events.
        ``make four-state-netlist`` finds no unknown control output in the
        613 cycles after reset, with idle inputs.
-     - run 08
+     - run 11
    * - R6
      - With ``put0_ready`` low, or a list without a last flag, lane 0's
        queues filled, one bank could issue nothing, its event queues filled
@@ -111,7 +112,7 @@ Findings
        four events a cycle, or if lanes 1 to 3 send fewer than one put a
        cycle while they have lists. It then fires an unterminated list on
        every lane and expects 256 puts and one list error on each.
-     - run 08
+     - run 11
    * - R7
      - With ``mbist_mode`` raised in mid-traffic, the walkers read March
        patterns as descriptors and sent puts, and events updated rows under
@@ -123,7 +124,7 @@ Findings
      - ``+test=mbist`` enters memory test with events queued and lane 0
        blocked. The testbench fails if an event port is ready or a put is
        valid while ``mbist_mode`` holds the logic in reset.
-     - run 08
+     - run 11
    * - R8
      - Rebinding slot 5 for the next iteration while lane 0 walked a
        64-descriptor list that used it sent half of that list to the new
@@ -134,7 +135,7 @@ Findings
      - ``+test=config`` writes slot 6 after the first put of a 64-put walk
        on lane 1 that uses it. Every put of that list must carry the old
        base, and the list fired after the write the new one.
-     - run 08
+     - run 11
    * - R9
      - The bank-count rule could pick 9 or 10 banks. Five bank tiles of
        about 37 um do not fit in a row of a side near 184 um, and a third
@@ -150,7 +151,7 @@ Findings
        macros fixed in their orientations, and the ``macros`` and
        ``placement`` checks find them inside the die without overlap and
        every instance placed legally.
-     - run 08 (figures from run 02)
+     - run 11 (figures from run 02)
    * - R10
      - 324 put pins over a 20 um lane channel need about 31 um at one pin
        on every second M5 track.
@@ -162,7 +163,7 @@ Findings
        of the keep-out. The ``routing`` and ``lvs`` checks find every pin
        routed without an open or short and on its own net. No check
        measures the span or the layers of the pins.
-     - run 08, and CI at fc3c381
+     - run 11, and CI at 699eb4d
    * - R11
      - A die sized at 53% before the scan swap ends near 55.5%, because
        ``SDFHx1`` adds about 800 um\ :sup:`2`.
@@ -172,7 +173,7 @@ Findings
        measure utilization on the database after the scan swap, fail
        outside 52% to 54%, and fail if any flip-flop lacks its scan twin.
        Run 02 read 52.99%.
-     - run 08, and CI at fc3c381
+     - run 11, and CI at 699eb4d
    * - R12
      - During a restart of some banks, events for a sweeping bank fill its
        queues and then hold their ports, so other banks lose up to 128
@@ -183,7 +184,7 @@ Findings
      - ``+test=restart`` restarts banks 0 to 3 while the four ports carry
        events for all six banks, and checks that every event is applied.
        No test measures the cycles that the other banks lose.
-     - run 08
+     - run 11
    * - R13
      - A counter row holds one threshold and one list, while "next
        threshold" could be read as several triggers on one counter.
@@ -194,7 +195,7 @@ Findings
        of threshold 10, and 64 events from four ports to one of threshold
        100. Each counter fires once and counts on, and a second fire
        would send a list that the testbench does not expect.
-     - run 08
+     - run 11
 
 Further cases
 -------------
@@ -229,7 +230,7 @@ failed on it as well. The plan has been changed for each.
        checks the rule in the generation model, which found that a held
        fire must block the sweep, and requires the variant without that
        rule to fail.
-     - run 08, and ab1c3c0 for ``make model``
+     - run 11, and ab1c3c0 for ``make model``
    * - R15
      - A waiting fire read its list pointer from the image, which the host
        may already have loaded for the next iteration.
@@ -243,7 +244,7 @@ failed on it as well. The plan has been changed for each.
        while their bank takes an event every cycle. ``make model`` keeps a
        waiting fire's list across an image write in the generation model
        and checks the forwarding in the pipeline model.
-     - run 08, and ab1c3c0 for ``make model``
+     - run 11, and ab1c3c0 for ``make model``
    * - R16
      - Fires waiting in the fire-pending set when a base write arrived
        were sent later with the new base.
@@ -258,7 +259,7 @@ failed on it as well. The plan has been changed for each.
        accepts either base only for a fire made within 64 cycles before
        the BASE header. ``make model`` checks in the generation model that
        a put never takes a base written after its fire.
-     - run 08, and ab1c3c0 for ``make model``
+     - run 11, and ab1c3c0 for ``make model``
    * - R17
      - After memory test, fires left in the queues and pending sets
        resumed and sent puts read from test patterns.
@@ -272,7 +273,7 @@ failed on it as well. The plan has been changed for each.
        SRAM test muxes switched with the pin while the functional logic
        ran three more cycles, and a put left with a descriptor read from
        test data. The muxes now switch with the functional reset.
-     - run 08
+     - run 11
    * - R18
      - A drain in plain row order let one busy lane idle the other three.
        After a restore of many rows the engine sent about one put per
@@ -288,7 +289,7 @@ failed on it as well. The plan has been changed for each.
        At commit fb14c85 it sent 3,072 puts in 771 cycles while draining,
        and lanes 1 to 3 sent 752, 753 and 753 puts in as many cycles with
        lane 0 blocked.
-     - run 08
+     - run 11
 
 Surviving mutants
 -----------------

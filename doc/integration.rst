@@ -10,8 +10,11 @@ on the south edge. The ports and their behaviour are specified in
 *Interface of huila-sre*, and the floorplan, clocking and cycle budgets in
 *Plan of huila-sre*.
 
-The figures in this guide come from run 08, the signed-off build, and each
-names the run that made it.
+The figures in this guide come from run 11, the signed-off build of
+release 1.1, and each names the run that made it. A few still name run 08,
+release 1.0's build, where they were not read again on run 11: the pin
+positions of the abstract, whose floorplan and view scripts have not
+changed since, and the contents of the keep-out.
 
 Hand-off views
 --------------
@@ -120,7 +123,7 @@ Group                            Pins  Edge   Layers  Span (um)
 Pins alternate between the two layers of their group. Each ``scan_in``
 pin is on M5 and each ``scan_out`` pin on M7, and the scan pairs lie among
 the other south pins. Each port except ``clk`` meets a single
-``BUFx4`` inside the block (0 ports without one in run 08). Sign-off timed
+``BUFx4`` inside the block (0 ports without one in run 11). Sign-off timed
 the block with each input, ``clk`` included, driven by
 ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF. The Liberty views
 leave the driver out and take the load from their tables, so your
@@ -152,7 +155,7 @@ the block's outline there.
 Layers
 ~~~~~~
 
-Signals route on M2 to M7 and the clock on M4 to M7 (run 08 has no signal
+Signals route on M2 to M7 and the clock on M4 to M7 (run 11 has no signal
 wire on M1, M8 or M9). The supply grid uses the M1 and M2 followpins,
 straps on M5, M6 and M7, and M8 and M9, which carry nothing else. Over the
 outline the block therefore leaves no layer to your signals. The abstract
@@ -170,33 +173,33 @@ at 1.25 ns in functional use and memory test, and 10 ns in scan shift.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure, run 08
+   * - Figure, run 11
      - SS
      - FF
      - Source
    * - Mean clock arrival at the registers (``clock_arrival_clk_func``)
-     - 348 ps
-     - 203 ps
+     - 354 ps
+     - 206 ps
      - sign-off
    * - Port register skew from that mean (``port_skew``)
-     - 32.6 ps
-     - 22.4 ps
+     - 43.2 ps
+     - 29.8 ps
      - sign-off
    * - Mean insertion delay over all clock pins
-     - 372.0 ps
-     - 216.0 ps
+     - 378.3 ps
+     - 219.5 ps
      - ``make clock-report``
    * - Earliest and latest clock pin
-     - 290.7 and 404.1 ps
-     - 172.5 and 243.8 ps
+     - 209.1 and 421.4 ps
+     - 113.9 and 249.9 ps
      - ``make clock-report``
    * - Clock tree path in the Liberty view, rise, minimum and maximum
-     - 233.6 and 346.9 ps
-     - 147.9 and 220.4 ps
+     - 157.6 and 363.4 ps
+     - 94.9 and 226.1 ps
      - views
    * - ``clk`` pin capacitance
-     - 17.0 fF
-     - 17.5 fF
+     - 16.9 fF
+     - 17.3 fF
      - views
 
 The two mean figures count differently. ``make clock-report`` averages the
@@ -205,17 +208,27 @@ all 13,402 register and SRAM clock pins, on the SPEF of ``make views``.
 Sign-off takes the mean clock arrival at the registers, which is the time
 that the port budgets count from (``at_mean_arrival`` in
 ``constraints/huila_sre_common.sdc``), on parasitics that it extracts
-itself. For the same register, ``skid_valid`` of lane 0, the clock report
-reads 404.1 ps and sign-off 381 ps at SS.
+itself. For the same register, ``put_valid`` of lane 0, the clock report
+reads 421.4 ps and sign-off 397.6 ps at SS (run 11).
 
 Use the sign-off figure. Balance your tree so that the block's ``clk``
 pin leads your registers on the block's ports by the block's mean arrival,
-348 ps at SS and 203 ps at FF in run 08. The block's port registers then
-lie within 32.6 ps of your clock (the limit is 62.5 ps, 5% of the period),
+354 ps at SS and 206 ps at FF in run 11. The block's port registers then
+lie within 43.2 ps of your clock (the limit is 62.5 ps, 5% of the period),
 and the budgets below hold as they were signed off. The earliest pins are
 the SRAM clock pins, which the tree places one buffer level ahead on
-purpose. Clock slew at the register clock pins is 49.6 ps at TT (limit
-60 ps).
+purpose; the image SRAM of bank 4 arrives earlier than that, at 209.1 ps
+at SS, because the delay cells ahead of its clock buffer were sized with a
+guessed cell delay. Clock slew at the register clock pins is 51.8 ps at TT
+(limit 60 ps).
+
+The mode constraints of the views (``huila_sre_func.sdc`` and the others)
+count the port budgets from ``_128836_/CLK``, a register that the view
+script chose before it read the SPEF. Sign-off chose
+``g_bank[3].u_bank.scan_lane[0]$_SDFF_PN0_/CLK`` at SS, and the two
+registers' setup required times differ by 4.7 ps (run 11). Where the two
+disagree, the sign-off mean above is the figure the block was signed off
+against.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -251,7 +264,7 @@ shorter pulses were not simulated.
 
 While reset holds, ``evP_ready``, ``putL_valid``, ``cfg_ready``,
 ``sts_valid``, ``mbist_done`` and ``mbist_fail`` are low and no port takes
-a transfer. The four-state simulation of the netlist of run 08 found these
+a transfer. The four-state simulation of the netlist of run 11 found these
 14 outputs known in all 613 cycles that it checked after reset. Reset
 clears the control registers only. The SRAMs and base registers are
 undefined afterwards, and you must load images, descriptors and bases
@@ -284,13 +297,16 @@ at the test clock.
 Scan
 ~~~~
 
-All 13,386 flip-flops (run 08) are ``SDFHx1`` scan flip-flops on 16
+All 13,386 flip-flops (run 11) are ``SDFHx1`` scan flip-flops on 16
 chains from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` is their
 common enable, active high. The clock gates take ``scan_en`` as their
-test enable and are open during shift.
+test enable and are open during shift. Since release 1.1 each chain keeps
+the flip-flops of one clock gate together within each half of its column,
+so the order of the stages differs from release 1.0's; take it from
+``huila_sre_scan_chains.txt`` of the release that you integrate.
 
 ================  ======  =================================================
-Chains, run 08    Length  ``scan_out[i]`` after as many clocks as the length
+Chains, run 11    Length  ``scan_out[i]`` after as many clocks as the length
 ================  ======  =================================================
 0 to 9            837     The inverse of the bit applied at ``scan_in[i]``
 10 to 15          836     The bit applied at ``scan_in[i]``
@@ -301,11 +317,12 @@ its length is odd. To shift, raise ``scan_en`` and run ``clk`` at 100 MHz.
 One load takes 837 clocks, or 8.37 us. Lower ``scan_en`` for capture.
 Change ``scan_en`` only while ``clk`` runs at 10 ns, because its paths are
 timed only at the test clock. Its setup arc in the SS Liberty view is
-1,756 ps (run 08), longer than the functional period, so time it at the
+1,728 ps for a rising and 1,800 ps for a falling ``scan_en`` (run 11),
+longer than the functional period, so time it at the
 test clock in your analysis too. ``huila_sre_scan_chains.txt`` lists the
 stages of each chain in order with the placed centre of each flip-flop.
 The scan shift simulation passed through all 16 chains on the netlist of
-run 08 (``make scan-sim``).
+run 11 (``make scan-sim``).
 
 Memory test
 ~~~~~~~~~~~
@@ -351,9 +368,26 @@ The SRAM instances are ``g_bank[b].u_bank.u_live.u_ram`` and
 The cycles count from the first edge that samples ``mbist_start`` high to
 the controller's done, as ``huila_sre_mbist.txt`` derives them from the
 controllers' RTL. A whole run took 5,128 cycles in the testbench's
-``+test=mbist`` in run 08. The memory test also passed on the final
-netlist of run 08 in gate simulation, and each of three SRAM models with a
+``+test=mbist`` in run 11. The memory test also passed on the final
+netlist of run 11 in gate simulation, and each of three SRAM models with a
 stuck bit was reported on the bit of its controller.
+
+Cells
+-----
+
+========================================================  ==================
+Figure, run 11                                            Value
+========================================================  ==================
+Placed cells, as sign-off counts them                     76,002
+Their area                                                11,213.7 um2
+Area of the 16 SRAM macros                                9,470.2 um2
+Utilization of the core (37,791.4 um2), by sign-off       55.3%
+SLVT cells                                                6.17%
+Hold buffers, after the clock tree and global route       1,101 and 512
+========================================================  ==================
+
+Release 1.0 (run 08) had 81,211 placed cells of 11,588.9 um2, of which
+6,922 were hold buffers.
 
 Power
 -----
@@ -367,7 +401,7 @@ M1 and M2 followpins. *Plan of huila-sre*, section Power, gives the full
 grid. You feed both nets on the M9 straps.
 
 ===============================================  ==================
-Figure, run 08                                   Value
+Figure, run 11                                   Value
 ===============================================  ==================
 Power at the workload, TT                        102.1 mW
 Of which the SRAM macros                         85.45 mW
@@ -401,4 +435,4 @@ These figures and checks rest on estimates or were not made in full:
   2.5 mW for each ``fakeregfile_128x64``, 1.5 mW for each
   ``fakeram7_128x64`` and 3.0 mW for each ``fakeram_256x128``. Total power
   and static drop are therefore estimates. Glitch power is not counted.
-- Sign-off ran the DRC deck on 80 of the die's 400 windows in run 08.
+- Sign-off ran the DRC deck on 80 of the die's 400 windows in run 11.

@@ -426,7 +426,9 @@ registers, because the port budgets count from that mean. These are the
 event port and skid registers, the put and skid registers and the
 registers behind the south-edge pins. The budgets below assume an
 insertion delay near 300 ps at SS. Run 03 measured a mean of 404.5 ps at SS
-and 233.7 ps at FF on the global-route database.
+and 233.7 ps at FF on the global-route database. Release 1.1 was signed
+off at a mean of 354 ps at SS and 206 ps at FF, with its port registers
+within 43.2 ps of that mean and a clock slew of 51.8 ps at TT (run 11).
 
 Reset
 -----

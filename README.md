@@ -6,18 +6,16 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design, run 10](runs/10_release_1_1.png)
+![Routed design, run 11](runs/11_release_1_1.png)
 
-Release 1.0 (run 08, tag `v1.0` at commit 008cdc9) is the signed-off
-design: one `make THREADS=8 signoff` in a clean checkout with an empty
-build folder rebuilt it to GDS and the hand-off views without a stop and
-gave **SIGNOFF PASS** from `signoff run signoff/huila_sre.toml`, and every
-own check passed. Figures of SRAM paths rest on typical-only SRAM views
-and are estimates.
-
-Release 1.1, which removes most of release 1.0's hold buffers, is not yet
-made: its candidate, run 10, gave **SIGNOFF FAIL** on one check, `electrical` (slew at FF on 18 pins of one net), with the other 27 checks passing and every own check passing. The figures below are release
-1.0's where a row names run 08, and the candidate's where it names run 10.
+Release 1.1 (run 11, tag `v1.1` at commit 699eb4d) is the signed-off
+design: one `make THREADS=8 signoff` in a fresh clone with an empty build
+folder, alone on the machine, rebuilt it to GDS and the hand-off views
+without a stop and gave **SIGNOFF PASS** from `signoff run
+signoff/huila_sre.toml`, and every own check passed. Figures of SRAM paths
+rest on typical-only SRAM views and are estimates. Release 1.0 (run 08,
+tag `v1.0` at commit 008cdc9) can still be rebuilt from its tag; run 09
+rebuilt its flow inputs through the ECO stage with the same results.
 
 The RTL is frozen at commit b25ff7b, and no run since has called for an
 RTL change. The frozen floorplan is a square die of 196.56 um (38,635.8
@@ -25,24 +23,32 @@ um2) around a core of 194.40 um (37,791.4 um2), sized for 53% utilization
 with the scan flip-flops counted, and the specification's limits hold the
 die area to that outline.
 
-## Release 1.1 candidate
+## Release 1.1
 
-Commit 8b588ad is the candidate for release 1.1. It removes most of the
-hold buffers of release 1.0 at their cause, with the RTL, outline, pins,
-macros, power grid, modes and limits unchanged:
+Release 1.1 is commit 699eb4d, tagged `v1.1`. The commits after it add its
+run record and documents and change no flow stage; the one script that
+they change is the worst-path report (`runs/11_release_1_1.rst`, section
+Worst paths). It removes most of the hold buffers of release 1.0 at their
+cause, with the RTL, outline, pins,
+macros, power grid, modes and limits unchanged. What changed from 1.0:
 
 - The scan chains keep each clock gate's flip-flops together within each
   half column, so that 11,674 of the 13,370 links between two flip-flops
   stay inside one clock domain (7,781 before). A link between two domains
   shares little of its two clock paths, and the 5% derate of the rest cost
-  it hold whatever its skew (run 09).
+  it hold whatever its skew (run 09). The chains stay 16, of 836 to 837
+  flip-flops, with the same ends.
 - The clock tree stage balances each gate's registers against the register
   tree at SS and FF with chains of up to four `BUFx2` cells of mixed
-  threshold flavours.
+  threshold flavours (gated groups within -16.4 to +10.0 ps at SS and -2.9
+  to +10.3 ps at FF, against -14.3 to +24.1 ps at SS before).
 - Hold is repaired to 2 ps after the clock tree and to 6 ps after global
   route, instead of 10 ps at both. The second margin comes from the gap
   between the global route estimate and the extracted wires, measured on
   the routed rebuild of release 1.0 (run 09, `make hold-gap`).
+- Global route repairs slew against 75% of the limit, from the gap
+  between its estimate and the extracted wires on run 10 (up to 1.24
+  times), where one net missed the limit at FF after routing.
 - The ECO stage lists the failing paths before it swaps, weighs setup and
   hold against each other when both fail, may slow a scan link's
   launching flip-flop, and gives a net that misses its slew limit a faster
@@ -51,43 +57,51 @@ macros, power grid, modes and limits unchanged:
   chain of them reaches and the clock leaves of each scan link, and holds
   them to 2,000.
 
-Run 10 started as one `make THREADS=8 signoff` from an empty build
-folder at commit 015aa44. The ECO stage stopped with a crash in OpenSTA on
-the routed design, which missed setup by 11.7 ps and hold by 4.5 ps. The
-ECO was fixed (53e4c87, 64cc898) and the run went on from the routed
-database in the same folder at 8b588ad. It is therefore not the one
-uninterrupted clean run that a release needs, and release 1.1 waits for
-that run (`runs/10_release_1_1.rst`).
+Its targets, from run 11 (`runs/11_release_1_1.rst`):
 
-Hold buffers fell from 6,922 in release 1.0 to 1,613 (1,101 after the
-clock tree, 512 after global route, none in the ECO stage). The 518
-that remain on input ports are needed by the port budgets (run 09). Run 10
-compares every sign-off figure with release 1.0 (`runs/10_release_1_1.rst`).
-
-| Figure | Release 1.0, run 08 | Candidate, run 10 |
+| Target | Goal | Measured, run 11 |
 |---|---|---|
-| Hold buffers (at most 2,000) | 6,922 | 1,613 (`make hold-buffers`) |
-| Setup, func and mbist, SS and FF | +13.4 ps, +273.1 ps | +7.4 ps, +272.5 ps |
-| Hold, SS, TT, FF | +15.7, +11.9, +5.6 ps | +11.9, +6.5, +0.45 ps |
-| Slew at FF | met | 18 pins of one net at 0.332 ns against 0.32 ns (fails) |
-| Clock pin slew at TT, port register skew | 49.6 ps, 32.6 ps | 52.8 ps, 43.7 ps |
-| Placed cells, cell area | 81,211, 11,588.9 um2 | 75,952, 11,205.5 um2 |
-| Power at the workload, leakage of the cells | 102.07 mW, 109.2 uW | 102.13 mW, 109.1 uW |
-| Wire, detailed route time and memory | 595,049 um, 4,781 s, 31.5 GB | 613,429 um, 5,282 s, 30.9 GB |
+| Hold buffers after the clock tree, global route and the ECO | at most 2,000 (6,922 in release 1.0) | 1,613: 1,101, 512 and 0 (`make hold-buffers`) |
+| Scan chains | 16, within 5%, by placement, ends near their pins | 16 of 836 to 837, 0.12% apart; scan shift passes through every chain |
+| Sign-off | SIGNOFF PASS with the locked limits | SIGNOFF PASS, 28 checks passed, 6 not applicable with their reasons |
+| Own checks | every one passes | all pass: floorplan, SLVT share, scan shift, four-state netlist, clock report, views, worst paths, hold buffers, and the faulty-input cases fail as they must |
 
-The slew miss cannot stand in `signoff/pending`: sign-off accepts one list
-of open items, and the locked testbench list `tb/pending` is that one
-(`SIGNOFF ERROR: there are two lists of open items`). It is listed here and
-in run 10 instead. The candidate is not tagged.
+Against release 1.0:
 
-Open at the candidate, each listed again below with its figure: the cell
+| Figure | Release 1.0, run 08 | Release 1.1, run 11 |
+|---|---|---|
+| Setup, func and mbist, SS, TT, FF | +13.4 ps, -, +273.1 ps | +3.2, +181.2, +271.6 ps |
+| Setup, shift, SS | +7.02 ns | +7.05 ns |
+| Hold, SS, TT, FF | +15.7, +11.9, +5.6 ps | +11.9, +6.3, +0.12 ps |
+| Worst slew at FF (limit 0.32 ns) | met | 0.276 ns |
+| Clock pin slew at TT, port register skew | 49.6 ps, 32.6 ps | 51.8 ps, 43.2 ps |
+| Placed cells, cell area | 81,211, 11,588.9 um2 | 76,002, 11,213.7 um2 |
+| Power at the workload, leakage of the cells at TT | 102.07 mW, 109.2 uW (run 09 rebuild) | 102.13 mW, 109.0 uW |
+| Wire, detailed route time and memory | 595,049 um, 4,781 s, 31.5 GB | 613,603 um, 5,392 s, 31.3 GB |
+
+Cell area fell by 3.2%, but power did not fall: the hold buffers that
+went leaked little, and the scan links by clock gate made the route 3.1%
+longer, on nets that switch in functional use. Setup at SS and hold at FF
+are thinner than in release 1.0, after the ECO stage closed misses of
+-6.2 ps and -5.1 ps on the routed design.
+
+Run 10, the candidate before it, gave SIGNOFF FAIL on `electrical` (slew
+at FF on 18 pins of one net) and was not one uninterrupted run
+(`runs/10_release_1_1.rst`).
+
+Open at release 1.1, each listed again below with its figure: the cell
 count of 72,742 against the estimate of 50,000, the SRAM figures that
 rest on typical-only views, the four-state simulation that runs on the
 netlist only, three surviving mutants, the memory that detailed routing
-needs, an abstract that cannot describe the L-shaped outline, and the
-memory test start that `mbist_mode` ends early, which has no test; and
-the slew at FF on one net, which `signoff/pending` lists. The release
-needs the tools listed under Tools.
+needs, an abstract that cannot describe the L-shaped outline, the memory
+test start that `mbist_mode` ends early, which has no test, the thin
+setup and hold margins, power that did not fall, and the reference
+register of the hand-off mode constraints. `signoff/pending` does not
+exist: sign-off accepts one list of open items, and the locked testbench
+list `tb/pending` is that one (`SIGNOFF ERROR: there are two lists of
+open items, tb/pending and signoff/pending; keep one`, seen again with
+signoff 1.6d). No miss needed it. The release needs the tools listed
+under Tools.
 
 The hand-off views and how to use them are described in the integration
 guide, *Integration of huila-sre*.
@@ -114,41 +128,41 @@ only, three surviving mutants, the memory that detailed routing needs,
 and an abstract that cannot describe the L-shaped outline. The release
 needs the tools listed under Tools.
 
-The hand-off views and how to use them are described in the integration
-guide, *Integration of huila-sre*.
+The integration guide at its tag describes its hand-off views; the guide
+now gives release 1.1's figures.
 
 ## Targets and results
 
 | Target | Goal | Measured | Commit, run |
 |---|---|---|---|
-| Events per cycle | 4.0 | 4.000 | testbench `+test=workload`; run 08 |
-| Puts per cycle | 4.0 | 4.000 | testbench `+test=workload`; run 08 |
-| Event to put, idle engine | at most 10 cycles | 7 | testbench `+test=latency`; run 08 |
-| Restart | at most 128 cycles | 128 | testbench `+test=restart`; run 08 |
-| Memory test | under 49,999 cycles, no fail | 5,128, no fail | testbench `+test=mbist`; run 08 |
-| Memory test on the final netlist | passes | passes, and each of three faulty SRAMs is reported (gate simulation, 24 of 24) | run 08 |
-| Testbench | BENCH PASS in every run | 12 of 12 runs pass | run 08 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 20 of 20 | run 08 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 08 |
-| Cells | about 50,000 | 72,742 at synthesis at six banks, the fewest accepted; the estimate did not hold (open) | run 08 |
-| SLVT share of cells | at most 28% | 5.75% | run 08, `make check-vt` |
-| Outline | square, 53% at the start, frozen | 196.56 um square die (38,635.8 um2), 52.99% | run 02; run 08 |
-| Setup, func and mbist | met at SS and FF | +13.4 ps at SS, +273.1 ps at FF | run 08 |
-| Setup, shift | met at SS and FF | +7.02 ns at SS, from `scan_en` | run 08 |
-| Hold, every mode | met at SS and FF | +15.7 ps at SS, +5.6 ps at FF | run 08 |
-| Every input port timed | in some mode, setup and hold | `scan_en` in shift, `mbist_mode` in func and mbist | run 07; run 08 |
-| Clock pin slew | at most 60 ps at TT | 49.6 ps | run 08 |
-| Port register skew | within 62.5 ps of the mean | 32.6 ps | run 08 |
-| Port buffers | a buffer at each port | 0 ports without | run 08 |
-| Static IR drop | within 3% a rail | VDD 1.53%, VSS 1.96% | run 08 |
-| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 08 |
-| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 08, `make scan-sim` |
-| No unknown control output after reset | passes | 14 outputs known, netlist | run 08, `make four-state-netlist` |
-| Abstract and views | keep-out open, views agree | pass, and each faulty copy fails | run 08, `make check-views` |
+| Events per cycle | 4.0 | 4.000 | testbench `+test=workload`; run 11 |
+| Puts per cycle | 4.0 | 4.000 | testbench `+test=workload`; run 11 |
+| Event to put, idle engine | at most 10 cycles | 7 | testbench `+test=latency`; run 11 |
+| Restart | at most 128 cycles | 128 | testbench `+test=restart`; run 11 |
+| Memory test | under 49,999 cycles, no fail | 5,128, no fail | testbench `+test=mbist`; run 11 |
+| Memory test on the final netlist | passes | passes, and each of three faulty SRAMs is reported (gate simulation, 24 of 24) | run 11 |
+| Testbench | BENCH PASS in every run | 12 of 12 runs pass | run 11 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 20 of 20 | run 11 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 11 |
+| Cells | about 50,000 | 72,742 at synthesis at six banks, the fewest accepted; the estimate did not hold (open) | run 11 |
+| SLVT share of cells | at most 28% | 6.17% | run 11, `make check-vt` |
+| Outline | square, 53% at the start, frozen | 196.56 um square die (38,635.8 um2), 52.99% | run 02; run 11 |
+| Setup, func and mbist | met at SS and FF | +3.2 ps at SS, +271.6 ps at FF | run 11 |
+| Setup, shift | met at SS and FF | +7.05 ns at SS, from `scan_en` | run 11 |
+| Hold, every mode | met at SS and FF | +11.9 ps at SS, +0.12 ps at FF | run 11 |
+| Every input port timed | in some mode, setup and hold | `scan_en` in shift, `mbist_mode` in func and mbist | run 07; run 11 |
+| Clock pin slew | at most 60 ps at TT | 51.8 ps | run 11 |
+| Port register skew | within 62.5 ps of the mean | 43.2 ps | run 11 |
+| Port buffers | a buffer at each port | 0 ports without | run 11 |
+| Static IR drop | within 3% a rail | VDD 1.53%, VSS 1.96% | run 11 |
+| Routing, DRC, LVS | clean | 0 router and DRC violations, LVS passes | run 11 |
+| Scan shift through every chain | passes | 16 chains of 836 to 837, pass | run 11, `make scan-sim` |
+| No unknown control output after reset | passes | 14 outputs known, netlist | run 11, `make four-state-netlist` |
+| Abstract and views | keep-out open, views agree | pass, and each faulty copy fails | run 11, `make check-views` |
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
 The testbench figures come from a Verilator build of the committed tree;
-mutants and coverage from `signoff run` in run 08. `signoff/pending` holds
+mutants and coverage from `signoff run` in run 11. `signoff/pending` holds
 no row. These are open:
 
 - The estimate of 50,000 cells did not hold. At six banks, the fewest that
@@ -157,7 +171,7 @@ no row. These are open:
   of the plan). The banks, with their event queues and pending state, hold
   42,529 cells and the lanes 22,369. Hold repair added 1,101 buffers
   after the clock tree and 512 after global route (6,617 and 305 in
-  release 1.0), for 75,952 placed cells.
+  release 1.0), for 76,002 placed cells in release 1.1 (run 11).
 - The SRAMs have only typical timing views and no layout in the kit, so
   their timing, power and static drop are estimates, and DRC and LVS treat
   them as black boxes.
@@ -179,13 +193,26 @@ no row. These are open:
 - A start that `mbist_mode` ends within 3 edges is not taken, and
   `mbist_fail` keeps the previous run's value. The interface now says so
   (after release 1.0), but no testbench run exercises it yet.
-- Detailed routing takes 31.5 GB of the machine's 47 GB at eight
-  threads (run 08), so it must run alone: in run 05 a second rebuild beside
-  a sign-off run was stopped there by the kernel's out-of-memory killer.
+- Detailed routing takes 31.3 GB of the machine's 47 GB at eight
+  threads (run 11; 31.5 GB in run 08), so it must run alone: in run 05 a
+  second rebuild beside a sign-off run was stopped there by the kernel's out-of-memory killer.
 - The hold margin of 6 ps after global route rests on one measurement, on
   the routed rebuild of release 1.0 (run 09), and the global route estimate
   itself moved by up to 5 ps between two routes of the same database
   there. The ECO stage takes up a miss beyond it by threshold flavour.
+- Release 1.1 leaves +3.2 ps of setup at SS and +0.12 ps of hold at FF,
+  against +13.4 ps and +5.6 ps in release 1.0. Its routed design missed
+  both by -6.2 ps and -5.1 ps before the ECO stage swapped seven cells'
+  threshold flavours (run 11).
+- Power at the workload did not fall with the hold buffers: 102.13 mW
+  against 102.07 mW (run 11, run 08). The buffers that went leaked little,
+  and the scan links by clock gate made the route 3.1% longer on nets that
+  switch in functional use.
+- The hand-off constraints of each mode name as the port budgets'
+  reference a register that `flow/write_timing_view.tcl` chose before it
+  read the SPEF (`_128836_/CLK`), not the one that sign-off chose at SS;
+  their setup required times differ by 4.7 ps (run 11). The worst-path
+  report had the same fault and now reads the SPEF first.
 - The chains by clock gate lengthen the links between flip-flops from
   30.9 mm to 52.8 mm of distance, and one clock gate's registers stay
   16.4 ps late at SS after balancing, because a delay chain only delays
@@ -222,7 +249,9 @@ HOME, at commit fc3c381 it passed all six again, run in a fresh clone
 beside a flow build, at commit fa58873, after release 1.0, it passed
 all six in 534 s in a fresh clone with an empty HOME, and at commit
 5eceaa5, with the scan chains by clock gate, all six in 692 s in a fresh
-clone with an empty HOME, beside a detailed route.
+clone with an empty HOME, beside a detailed route, and at commit 699eb4d,
+release 1.1, all six in 710 s in a fresh clone under `env -i` with an
+empty HOME.
 
 Other targets:
 
