@@ -222,13 +222,15 @@ at SS, because the delay cells ahead of its clock buffer were sized with a
 guessed cell delay. Clock slew at the register clock pins is 51.8 ps at TT
 (limit 60 ps).
 
-The mode constraints of the views (``huila_sre_func.sdc`` and the others)
-count the port budgets from ``_128836_/CLK``, a register that the view
-script chose before it read the SPEF. Sign-off chose
-``g_bank[3].u_bank.scan_lane[0]$_SDFF_PN0_/CLK`` at SS, and the two
-registers' setup required times differ by 4.7 ps (run 11). Where the two
-disagree, the sign-off mean above is the figure the block was signed off
-against.
+The mode constraints of release 1.1's views (``huila_sre_func.sdc`` and
+the others, as built at tag ``v1.1``) count the port budgets from
+``_128836_/CLK``, a register that the view script chose before it read
+the SPEF. Sign-off chose ``g_bank[3].u_bank.scan_lane[0]$_SDFF_PN0_/CLK``
+at SS, and the two registers' setup required times differ by 4.7 ps
+(run 11). The script now reads the SPEF first: rewritten from run 11's
+database, the three mode constraints name sign-off's register, and the
+Liberty views come out unchanged byte for byte. Where the two disagree,
+the sign-off mean above is the figure the block was signed off against.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -41,16 +41,13 @@ foreach master $macro_masters {
   read_liberty $lib_dir/$master.lib
 }
 
-# Read the constraints, stopping at any warning
-set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : 1}]
-tee -quiet -variable sdc_messages [list read_sdc $sdc_file]
-puts -nonewline $sdc_messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $sdc_messages]} {
-  error "$sdc_file: warnings while reading the constraints"
-}
+# Read the extracted parasitics, or estimate them before routing. They come
+# before the constraints, because the port budgets count from a register at
+# the mean clock arrival (at_mean_arrival), which the constraints choose when
+# they are read: on unannotated wires they chose another register than
+# sign-off did (release 1.1, run 11: _128836_/CLK at SS, 4.7 ps off in
+# required time).
 source $platform_dir/setRC.tcl
-
-# Read the extracted parasitics, or estimate them before routing
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { incr routed }
@@ -62,6 +59,19 @@ if {$routed} {
 } else {
   puts "Note: $database is not routed, so parasitics are estimated from placement"
   estimate_parasitics -placement
+}
+
+# Read the constraints, stopping at any warning
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : 1}]
+tee -quiet -variable sdc_messages [list read_sdc $sdc_file]
+puts -nonewline $sdc_messages
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $sdc_messages]} {
+  error "$sdc_file: warnings while reading the constraints"
+}
+
+# Read the parasitics again, so that the constraints' loads reach every net
+if {$routed} {
+  read_spef $spef
 }
 
 # Write the view

@@ -184,7 +184,10 @@ The hand-off constraints of each mode (``make views``) are written by
 the SPEF: they name ``_128836_/CLK`` as the reference register, where
 sign-off chose ``g_bank[3].u_bank.scan_lane[0]$_SDFF_PN0_/CLK`` at SS;
 the two registers' setup required times differ by 4.7 ps. This stays in
-release 1.1's views and is listed as open.
+release 1.1's views. After the release the script reads the SPEF first
+too; rerun on this run's database (``make check-views check-views-bad``
+passing after it), the three mode constraints name sign-off's register,
+and the SS and FF Liberty views are unchanged byte for byte.
 
 Sign-off
 --------
@@ -276,7 +279,8 @@ What stays open
   hold margin of 6 ps after global route rests on one measurement (run
   09).
 - Power at the workload did not fall (above).
-- The mode constraints in the views name a reference register chosen
-  before the SPEF was read (above).
+- Release 1.1's mode constraints in the views name a reference register
+  chosen before the SPEF was read (above); fixed after the release, with
+  no whole run since.
 - ``runs/signoff.csv`` now holds this run's figures (written with
   ``--record``), for the next run to be compared with.

@@ -96,7 +96,7 @@ netlist only, three surviving mutants, the memory that detailed routing
 needs, an abstract that cannot describe the L-shaped outline, the memory
 test start that `mbist_mode` ends early, which has no test, the thin
 setup and hold margins, power that did not fall, and the reference
-register of the hand-off mode constraints. `signoff/pending` does not
+register of the hand-off mode constraints, fixed after the release. `signoff/pending` does not
 exist: sign-off accepts one list of open items, and the locked testbench
 list `tb/pending` is that one (`SIGNOFF ERROR: there are two lists of
 open items, tb/pending and signoff/pending; keep one`, seen again with
@@ -208,11 +208,14 @@ no row. These are open:
   against 102.07 mW (run 11, run 08). The buffers that went leaked little,
   and the scan links by clock gate made the route 3.1% longer on nets that
   switch in functional use.
-- The hand-off constraints of each mode name as the port budgets'
-  reference a register that `flow/write_timing_view.tcl` chose before it
-  read the SPEF (`_128836_/CLK`), not the one that sign-off chose at SS;
-  their setup required times differ by 4.7 ps (run 11). The worst-path
-  report had the same fault and now reads the SPEF first.
+- Release 1.1's hand-off constraints of each mode (at tag `v1.1`) name as
+  the port budgets' reference a register that `flow/write_timing_view.tcl`
+  chose before it read the SPEF (`_128836_/CLK`), not the one that
+  sign-off chose at SS; their setup required times differ by 4.7 ps
+  (run 11). After the release, that script and the worst-path report read
+  the SPEF first; rewritten from run 11's database, the mode constraints
+  name sign-off's register and the Liberty views are unchanged byte for
+  byte. No whole run has been made with the fix.
 - The chains by clock gate lengthen the links between flip-flops from
   30.9 mm to 52.8 mm of distance, and one clock gate's registers stay
   16.4 ps late at SS after balancing, because a delay chain only delays
