@@ -517,7 +517,12 @@ Where requests meet
 Status words
 ~~~~~~~~~~~~
 
-The statistics counters are 16 bits wide and wrap. Reset clears them.
+The statistics counters are 16 bits wide. From release 1.2 each counter
+stops at 0xFFFF and keeps that value until reset, which clears it. A count
+that would pass 0xFFFF gives exactly 0xFFFF, also where the bad-bank
+counter takes up to four drops in one cycle. Release 1.1 and earlier wrap
+from 0xFFFF to 0, so after a burst of errors a count read there can show
+any value.
 
 .. list-table::
    :header-rows: 1
