@@ -400,8 +400,12 @@ that edge. Both keep these values until the next start or ``rst_n``, also
 while the engine is back in functional operation. Reads still in flight at
 that edge are dropped, so a mismatch in them never shows. A start reaches
 the controllers 4 edges after it is sampled. If ``mbist_mode`` is sampled
-low within those edges, the start is not taken, and ``mbist_fail`` keeps
-the value of the run before.
+low within those edges, the 4th included, the start is not taken, and
+``mbist_fail`` keeps the value of the run before. Release 1.1 and earlier
+take the start when ``mbist_mode`` is first sampled low at the 4th edge,
+and then end the run at once with ``mbist_fail`` cleared. From release 1.2
+the mode pin itself gates the start at that edge. The pin is constant in
+every timed mode, so that gate adds no timing path.
 
 Configuration stream
 --------------------

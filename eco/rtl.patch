@@ -70,3 +70,18 @@ diff -ru a/rtl/sre_lane.sv b/rtl/sre_lane.sv
        list_errors <= list_errors + 1'b1;
      end
    end
+diff -ru a/rtl/sre_mbist.sv b/rtl/sre_mbist.sv
+--- a/rtl/sre_mbist.sv
++++ b/rtl/sre_mbist.sv
+@@ -44,7 +44,10 @@
+     end
+   end
+ 
+-  assign start_rise = mode_sample & start_sample & ~start_last;
++  // Cancel a start at the edge that it reaches the controller if the mode
++  // pin is low there. The pin is held by case analysis in every mode, so
++  // this path from the port carries no timing.
++  assign start_rise = mbist_mode & mode_sample & start_sample & ~start_last;
+ 
+   // Sequencer state
+   logic running;
