@@ -68,7 +68,11 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sha | $(if $(filter synth,$(3)),$(SYNTH_ODB),$(
 	@mkdir -p $(BUILD)/logs
 	TIMING_DRIVEN=$$(TIMING_DRIVEN) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
+# The ECO's build folder has stages of its own, below
+ECO_BUILD := build/huila_sre_eco
+ifneq ($(BUILD),$(ECO_BUILD))
 $(foreach entry,$(STAGES),$(eval $(call stage,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))))
+endif
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 cts: $(BUILD)/4_1_cts.odb
@@ -224,8 +228,93 @@ check-views-bad:
 	tests/cases/expect_views_failure.sh $(VIEWS_DIR) || status=1; \
 	exit $$status
 
-# Full sign-off: rebuild from clean to GDS, run signoff, then the project's
-# own checks. Every step runs even after a failure, and the target fails if
+# Release 1.2: functional ECO on release 1.1's routed database
+# The RTL, flow and constraints stay as release 1.1 built them. The patches
+# in eco/ apply to a copy under build/eco, whose synthesis gives the new
+# netlist, and the ECO stages work on release 1.1's database before fill.
+BASE_BUILD := build/huila_sre
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_ORFS := $(abspath $(ECO_DIR))/orfs
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv)
+
+# Patched sources and their design description for signoff
+$(ECO_DIR)/src.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_SOURCES) eco/patched_design.py
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/patched_design.py $(ECO_SRC) > $@
+
+# Synthesis of the patched RTL with release 1.1's settings, from a copy of
+# its own, so that a testbench patch leaves the layout as it is
+ECO_SYNTH_SRC := $(ECO_DIR)/synth_src
+$(ECO_DIR)/synth.sha: FORCE
+	@$(STAMP) $@ eco/rtl.patch $(RTL) eco/patched_design.py flow/config.mk flow/stamp.sh \
+	  constraints/huila_sre_flow.sdc $(SDC_COMMON) -- "$(DONT_USE)"
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.sha
+	rm -rf $(ECO_ORFS) $(ECO_SYNTH_SRC)
+	mkdir -p $(ECO_SYNTH_SRC)
+	cp -r rtl design.json $(ECO_SYNTH_SRC)/
+	patch -d $(ECO_SYNTH_SRC) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_ORFS) \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  VERILOG_FILES="$$(python3 eco/patched_design.py --files $(abspath $(ECO_SYNTH_SRC)))" synth
+	cp $(ECO_ORFS)/results/asap7/huila_sre/base/1_2_yosys.v $@
+
+# Functional patch: the changed registers' cones, by simulation of both netlists
+$(ECO_BUILD)/patch.sha: $(BASE_BUILD)/5_3_eco.sha $(ECO_DIR)/synth.sha FORCE
+	@$(STAMP) $@ $(BASE_BUILD)/5_3_eco.sha $(ECO_DIR)/synth.sha eco/functional_patch.py eco/start_netlist.tcl
+
+$(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.sha | $(BASE_BUILD)/5_3_eco.odb $(ECO_DIR)/1_synth.v
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_START=$(BASE_BUILD)/5_3_eco.odb ECO_NETLIST=$(ECO_BUILD)/start.v openroad -exit -no_init eco/start_netlist.tcl \
+	  > $(ECO_BUILD)/logs/start_netlist.log 2>&1
+	/usr/bin/time -f 'elapsed %e s, peak %M KB' python3 eco/functional_patch.py $(ECO_BUILD)/start.v $(ECO_DIR)/1_synth.v $@ \
+	  2>&1 | tee $(ECO_BUILD)/logs/patch.log
+
+# Patch, place and route the new cells, with every start cell held in place
+$(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/patch.sha FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/patch.sha eco/patch.tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON)
+
+$(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha | $(ECO_BUILD)/patch.txt
+	ECO_START=$(BASE_BUILD)/5_3_eco.odb ECO_PATCH=$(ECO_BUILD)/patch.txt BUILD_DIR=$(ECO_BUILD) \
+	  $(OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_2_detail_route.log
+
+# Timing ECO and fill: release 1.1's own stages, run in the ECO's folder
+$(ECO_BUILD)/5_3_eco.sha: $(ECO_BUILD)/5_2_detail_route.sha FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/5_2_detail_route.sha flow/eco.tcl flow/extract.tcl flow/settings.tcl \
+	  constraints/huila_sre_flow.sdc $(SDC_COMMON)
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco.sha | $(ECO_BUILD)/5_2_detail_route.odb
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
+
+$(ECO_BUILD)/final.sha: $(ECO_BUILD)/5_3_eco.sha FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/5_3_eco.sha flow/fill.tcl flow/settings.tcl
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha | $(ECO_BUILD)/5_3_eco.odb
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+
+# The own checks read some earlier stages, which the ECO shares with release 1.1
+ECO_SHARED := 2_3_scan_swap 4_1_cts 5_1_global_route
+
+.PHONY: eco-src eco eco-views
+eco-src: $(ECO_DIR)/design.json
+
+eco: $(ECO_BUILD)/final.odb
+	@for stage in $(ECO_SHARED); do ln -sfn ../$(notdir $(BASE_BUILD))/$$stage.odb $(ECO_BUILD)/$$stage.odb; done
+
+eco-views: eco
+	$(MAKE) BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $(ECO_BUILD)/final.gds views
+
+# Full sign-off: rebuild release 1.1 from clean, apply the ECO, run signoff
+# on the ECO's configuration, then the project's own checks on the ECO's
+# database. Every step runs even after a failure, and the target fails if
 # any did. It takes hours and stays out of CI.
 # OWN_CHECKS lists the project's own scripts that signoff does not cover.
 OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-netlist clock-report \
@@ -234,10 +323,22 @@ OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-ne
 # SIGNOFF_FLAGS passes flags to signoff run: --record renews runs/signoff.csv
 # from this run, after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-base
 signoff:
-	rm -rf $(BUILD) build/bench build/signoff_full
-	$(MAKE) $(BUILD)/final.gds views
+	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_DIR) build/bench build/signoff_eco build/simwork_eco
+	$(MAKE) eco-views
+	@failed=0; \
+	signoff run signoff/huila_sre_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# Release 1.1's own sign-off, on its database without the ECO
+signoff-base:
+	rm -rf $(BASE_BUILD) build/bench build/signoff_full build/simwork
+	$(MAKE) $(BASE_BUILD)/final.gds views
 	@failed=0; \
 	signoff run signoff/huila_sre.toml --out build/signoff_full $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
