@@ -279,10 +279,13 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.sha | $(BASE_BUILD)/5_3_eco.odb $(ECO
 	  2>&1 | tee $(ECO_BUILD)/logs/patch.log
 
 # Patch, place and route the new cells, with every start cell held in place
-$(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/patch.sha FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/patch.sha eco/patch.tcl flow/settings.tcl constraints/huila_sre_flow.sdc $(SDC_COMMON)
+# Its stamp takes the patch's content, so that a change of the patch script
+# that leaves the patch as it is routes nothing again
+$(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/patch.txt FORCE
+	@$(STAMP) $@ $(BASE_BUILD)/5_3_eco.sha $(ECO_BUILD)/patch.txt eco/patch.tcl flow/settings.tcl \
+	  constraints/huila_sre_flow.sdc $(SDC_COMMON)
 
-$(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha | $(ECO_BUILD)/patch.txt
+$(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha
 	ECO_START=$(BASE_BUILD)/5_3_eco.odb ECO_PATCH=$(ECO_BUILD)/patch.txt BUILD_DIR=$(ECO_BUILD) \
 	  $(OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_2_detail_route.log
 
@@ -299,6 +302,16 @@ $(ECO_BUILD)/final.sha: $(ECO_BUILD)/5_3_eco.sha FORCE
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha | $(ECO_BUILD)/5_3_eco.odb
 	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+
+# The patch check on a patch with one register group left out, which must fail
+.PHONY: eco-patch-bad
+eco-patch-bad: | $(ECO_BUILD)/patch.txt
+	@if python3 eco/functional_patch.py --leave-out u_event_xbar.bad_bank_count $(ECO_BUILD)/start.v $(ECO_DIR)/1_synth.v \
+	    $(ECO_BUILD)/patch_bad.txt > $(ECO_BUILD)/logs/patch_bad.log 2>&1; then \
+	  echo "the patch check passed with the bad-bank counter left out"; exit 1; \
+	elif grep -q 'differs from the new one' $(ECO_BUILD)/logs/patch_bad.log; then \
+	  echo "the patch check failed with the bad-bank counter left out, as it must"; \
+	else echo "the patch check stopped without a verdict"; tail -n 5 $(ECO_BUILD)/logs/patch_bad.log; exit 1; fi
 
 # The own checks read some earlier stages, which the ECO shares with release 1.1
 ECO_SHARED := 2_3_scan_swap 4_1_cts 5_1_global_route
@@ -319,6 +332,7 @@ eco-views: eco
 # OWN_CHECKS lists the project's own scripts that signoff does not cover.
 OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-netlist clock-report \
   check-views check-views-bad worst-paths hold-buffers hold-buffers-bad
+ECO_CHECKS := eco-patch-bad
 
 # SIGNOFF_FLAGS passes flags to signoff run: --record renews runs/signoff.csv
 # from this run, after a change that moves the main figures.
@@ -329,7 +343,7 @@ signoff:
 	$(MAKE) eco-views
 	@failed=0; \
 	signoff run signoff/huila_sre_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $$check || failed=1; \
 	done; \

@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 # Functional ECO patch from two netlists
 #
-# Usage: functional_patch.py START.v NEW.v PATCH.txt
+# Usage: functional_patch.py [--leave-out GROUP] START.v NEW.v PATCH.txt
 #
 # START.v is the routed database's netlist and NEW.v the synthesis of the
 # patched RTL. Both are simulated with the same random values on ports,
-# register outputs and SRAM outputs, so every net carries a signature of its
-# function. A register whose next state differs is rewired to a copy of the
-# new netlist's cone, in which a net whose signature already exists in the
-# start netlist is taken from there. Cells of the start netlist that then
-# drive nothing are removed. The result is a list of edits for eco/patch.tcl.
+# register outputs and SRAM outputs, so that every net carries a signature
+# of its function. Each group of registers whose next state differs gets
+# the cheaper of two patches: one net of its own cone replaced by a function
+# of that net and one net of the new netlist, or the new netlist's cones,
+# in which a net whose signature already exists is taken from the start
+# netlist. Start cells that then drive nothing are removed, and the patched
+# netlist is simulated against the new one on fresh patterns. The result is
+# a list of edits for eco/patch.tcl. --leave-out skips one register group,
+# so that the check must fail.
 
 import glob
 import gzip
@@ -554,7 +558,7 @@ def rectify(start, values, cone, register_cells, targets, patch, pool):
                     continue
                 behind.add(output_net)
                 front += [load[0] for load in start.loads.get(output_net, []) if load[0] in cone_set]
-        for other in pool:
+        for other in sorted(pool):
             leaves = set()
             other_cells = patch.cone(other, None, leaves)
             if leaves & behind:
@@ -577,7 +581,12 @@ def rectify(start, values, cone, register_cells, targets, patch, pool):
 
 
 def main():
-    start_path, new_path, patch_path = sys.argv[1:4]
+    arguments = sys.argv[1:]
+    left_out = None
+    if arguments[0] == "--leave-out":
+        left_out = arguments[1]
+        arguments = arguments[2:]
+    start_path, new_path, patch_path = arguments
     library = {}
     for path in liberty_files():
         library.update(read_liberty(path))
@@ -625,6 +634,9 @@ def main():
     for key in changed:
         groups.setdefault(group_of(key), []).append(key)
     for group, keys in sorted(groups.items()):
+        if group == left_out:
+            log(f"{group}: {len(keys)} registers, left out")
+            continue
         register_cells = [start_registers[key] for key in keys]
         targets = {start_registers[key]: new_values[new.cells[new_registers[key]][1]["D"]] for key in keys}
         target_nets = [new.cells[new_registers[key]][1]["D"] for key in keys]
@@ -633,7 +645,7 @@ def main():
             patch.cone(net, transplant)
         cone = exclusive_cone(start, register_cells)
         pool = {}
-        for cell in transplant:
+        for cell in sorted(transplant):
             master, pins = new.cells[cell]
             for _, net in outputs_of(new, master, pins) + inputs_of(new, master, pins):
                 if net not in ("1'b0", "1'b1"):

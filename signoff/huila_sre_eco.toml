@@ -26,10 +26,10 @@ except = [
   "_111464_", "_111472_", "_111473_", "_111477_", "_111478_", "_111502_", "_111503_", 
   "_111504_", "_111505_", "_111513_", "_111517_", "_111578_", "_111863_", "_121425_", 
   "_121426_", "_124619_", "_124620_", "_124674_", "_124683_", "_124685_", "_124686_", 
-  "_124702_", "_124764_", "_124766_", "_124962_", "_124964_", "place6508", "place6726", 
-  "place6727", "place6728", "place6952"
+  "_124764_", "_124766_", "_124962_", "_124964_", "place6508", "place6726", "place6727", 
+  "place6728"
 ]
-reason = "the listed cells computed the old next state of the bad-bank and bad-packet counters and the start of the memory test controllers, with five placement repair buffers (place*) on those start nets; they drive nothing once the changed registers take the patched logic, so the ECO removes them"
+reason = "the listed cells computed the old next state of the bad-bank and bad-packet counters and the start of the memory test controllers, with four placement repair buffers (place*) on those start nets; they drive nothing once the changed registers take the patched logic, so the ECO removes them"
 
 # SRAMs of the kit, with behavioural models of the project's own
 [[macro]]
