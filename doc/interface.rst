@@ -20,7 +20,9 @@ Ports
 -----
 
 Every port is registered inside the block, and there is no combinational
-path from an input port to an output port. All ports are synchronous to
+path from an input port to an output port. One output is driven through
+a gate: ``mbist_done`` is the AND of the three memory test controllers'
+done registers. All ports are synchronous to
 ``clk``. A transfer on a valid/ready port takes place on a rising edge of
 ``clk`` at which both valid and ready are high. A source must hold valid and
 data stable until the transfer.
@@ -398,14 +400,20 @@ From the second clock edge that samples ``mbist_mode`` low, ``mbist_done``
 is low and ``mbist_fail`` shows the mismatches of the reads compared up to
 that edge. Both keep these values until the next start or ``rst_n``, also
 while the engine is back in functional operation. Reads still in flight at
-that edge are dropped, so a mismatch in them never shows. A start reaches
-the controllers 4 edges after it is sampled. If ``mbist_mode`` is sampled
-low within those edges, the 4th included, the start is not taken, and
-``mbist_fail`` keeps the value of the run before. Release 1.1 and earlier
-take the start when ``mbist_mode`` is first sampled low at the 4th edge,
-and then end the run at once with ``mbist_fail`` cleared. From release 1.2
-the mode pin itself gates the start at that edge. The pin is constant in
-every timed mode, so that gate adds no timing path.
+that edge are dropped, so a mismatch in them never shows.
+
+A start reaches the controllers 4 edges after it is sampled, and is taken
+only if ``mbist_mode`` is sampled high at the 3rd and the 4th of those
+edges. A start that is not taken leaves ``mbist_done`` low and
+``mbist_fail`` at the value of the run before. So if ``mbist_mode`` falls
+within those 4 edges and stays low, the start is not taken. Release 1.1 and
+earlier take the start when ``mbist_mode`` is first sampled low at the 4th
+edge, and then end the run at once with ``mbist_fail`` cleared. From
+release 1.2 the mode pin itself gates the start at that edge, so the pin is
+timed to the controllers' sequencer registers as well as to its own sample
+registers. The reset value of the start sample counts as a low sample, so a
+start held high through ``rst_n`` is taken 3 edges after ``rst_n`` is
+sampled high.
 
 Configuration stream
 --------------------

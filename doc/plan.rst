@@ -494,8 +494,11 @@ Modes
      - 0
      - Scan shift
 
-Each mode has its own SDC with this case analysis, and setup and hold are
-met at SS (0.63 V, 100 C) and at FF. Every mode uses 35 ps of setup and
+Each mode has its own SDC with this case analysis. The ``mbist_mode``
+column is held on the register that selects the SRAM test muxes
+(``mbist_select``), not on the pin, so the pin's paths to the memory test
+controllers stay timed in ``func`` and ``mbist``, and ``shift`` holds only
+``scan_en``. Setup and hold are met at SS (0.63 V, 100 C) and at FF. Every mode uses 35 ps of setup and
 8 ps of hold uncertainty and 5% OCV, and the SRAM arcs get 10% because
 the macros have only a typical view. The implementation SDC leaves
 ``scan_en`` and ``mbist_mode`` free, so shift and test paths get the same

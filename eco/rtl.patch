@@ -79,8 +79,8 @@ diff -ru a/rtl/sre_mbist.sv b/rtl/sre_mbist.sv
  
 -  assign start_rise = mode_sample & start_sample & ~start_last;
 +  // Cancel a start at the edge that it reaches the controller if the mode
-+  // pin is low there. The pin is held by case analysis in every mode, so
-+  // this path from the port carries no timing.
++  // pin is low there. This path from the port is timed like the pin's path
++  // to mode_sample.
 +  assign start_rise = mbist_mode & mode_sample & start_sample & ~start_last;
  
    // Sequencer state
