@@ -440,6 +440,19 @@ bench:
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	exit $$failed
 
+# Release 1.2 counter saturation, outside the bench runs: both patches of
+# eco/ on a copy of the sources, then +test=saturation (about 20 minutes)
+SATURATION_DIR := build/saturation
+
+.PHONY: saturation-sim
+saturation-sim:
+	rm -rf $(SATURATION_DIR)/source
+	mkdir -p $(SATURATION_DIR)/source
+	cp -r design.json rtl sim tb $(SATURATION_DIR)/source/
+	patch -p1 -s -d $(SATURATION_DIR)/source < eco/rtl.patch
+	patch -p1 -s -d $(SATURATION_DIR)/source < eco/tb.patch
+	SIM_DIR=$(SATURATION_DIR) THREADS=$(THREADS) scripts/saturation_sim.sh $(SATURATION_DIR)/source
+
 # Protocol models, outside CI
 .PHONY: model
 model:
