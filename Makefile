@@ -441,7 +441,7 @@ bench:
 	exit $$failed
 
 # Release 1.2 counter saturation, outside the bench runs: both patches of
-# eco/ on a copy of the sources, then +test=saturation (about 20 minutes)
+# eco/ on a copy of the sources, then +test=saturation (15 to 20 minutes)
 SATURATION_DIR := build/saturation
 
 .PHONY: saturation-sim
