@@ -332,7 +332,7 @@ eco-views: eco
 # OWN_CHECKS lists the project's own scripts that signoff does not cover.
 OWN_CHECKS := check-floorplan-final check-vt check-vt-bad scan-sim four-state-netlist clock-report \
   check-views check-views-bad worst-paths hold-buffers hold-buffers-bad
-ECO_CHECKS := eco-patch-bad
+ECO_CHECKS := eco-patch-bad saturation-sim
 
 # SIGNOFF_FLAGS passes flags to signoff run: --record renews runs/signoff.csv
 # from this run, after a change that moves the main figures.
