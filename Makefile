@@ -464,3 +464,10 @@ picture: $(BUILD)/3_4_place.odb
 	PICTURE_DB=$(BUILD)/3_4_place.odb PICTURE_DUMP=$(BUILD)/reports/place_shapes.txt \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/reports/place_shapes.txt $(BUILD)/reports/place.png
+
+# Layout picture of the ECO's final database, with the ECO's cells marked
+.PHONY: eco-picture
+eco-picture: | $(ECO_BUILD)/final.odb
+	PICTURE_DB=$(ECO_BUILD)/final.odb PICTURE_DUMP=$(ECO_BUILD)/reports/eco_shapes.txt PICTURE_MARK='eco_sat_*' \
+	  openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_BUILD)/reports/eco_shapes.txt $(ECO_BUILD)/reports/eco.png

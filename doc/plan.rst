@@ -1161,3 +1161,57 @@ bus at the controller and at most once more near its SRAMs, so that the
 bus meets 1.25 ns across half the die. The wrapper compares the read data
 in a register beside the macro and reports a one-cycle fail, which keeps
 the compare off the functional read path.
+
+Engineering changes
+-------------------
+
+A change to a released block is made as an engineering change order (ECO)
+on its routed database, so that everything the top level has built
+against stays where it is. Release 1.2 (saturating statistics counters and
+the memory test start cancel, *Interface of huila-sre*, sections Status
+words and Memory test) is the first such change.
+
+What stays frozen. The RTL, the flow scripts, the constraints and the base
+sign-off configuration stay as at the release commit, so that ``make``
+rebuilds that release's database exactly; the change lives in ``eco/`` as
+patches and scripts, none of them a copy of a base file. On the database,
+the ports, pins and their order, the outline, the placement of every
+existing cell and the clock tree stay as built. An ECO adds no flip-flop,
+so the scan chains, the clock gates and the registers that the clock tree
+balances are those of the release. A start cell that the ECO removes (one
+that drives nothing after the patch) is named with its reason in the
+``[frozen]`` table of the ECO's sign-off configuration.
+
+Method. ``make`` applies ``eco/rtl.patch`` to a copy of the RTL and
+synthesizes it with the base synthesis settings; that netlist is the
+reference that ``equiv`` proves the patched database against, register by
+register, with every register keeping its name. ``eco/functional_patch.py``
+compares the released netlist with the new one by simulating both on the
+same random values at the ports, register outputs and SRAM outputs, so
+that every net carries a signature of its function. For each register
+group whose next state changed it takes the cheaper of two patches: one
+net of the group's own cone replaced by a function of that net and one net
+of the new netlist (most counters need five to eight cells), or the new
+netlist's cone, taking from the released netlist each net whose function
+already exists there. Start cells left without loads are removed. The
+patched netlist is then simulated against the new one on fresh patterns,
+and the script stops if they differ; ``make eco-patch-bad`` leaves one
+counter out and must fail there.
+
+``eco/patch.tcl`` applies the edits to the routed database before fill,
+places each new cell near the pins it connects with every existing cell
+locked, legalizes only the new cells, removes the wires of the nets that
+the edits touch and routes those nets again with incremental global route
+and detailed route, then repairs antennas. The release's own timing ECO
+stage and fill then run on the result in the ECO's build folder, and GDS,
+SPEF and every hand-off view are written again from it.
+
+What is rebuilt. ``make eco`` rebuilds the release's database from clean
+if it is missing, and only the stages after the patch in
+``build/huila_sre_eco``. The ECO's sign-off configuration,
+``signoff/huila_sre_eco.toml``, includes the specification's limits
+unchanged, points ``files.synth`` at the patched synthesis, and adds the
+``[frozen]`` table whose ``start`` is the release's routed database before
+fill; its goals hold the cells added to at most 300 and the start cells
+moved to none, and report the nets rerouted. ``make signoff`` runs that
+configuration and the project's own checks on the ECO's database.

@@ -12,7 +12,7 @@ commit 699eb4d, whose ``build/`` was a link to an empty folder, with no
 other job on the machine, from 03:23 to 06:16 UTC. It ran without a stop
 and exited 0. The RTL is that of commit b25ff7b. Commit 699eb4d is the
 candidate of run 10 with one change: global route repairs slew against 75%
-of the limit (section Slew). Release 1.1 is this commit, tagged ``v1.1``.
+of the limit (section Slew). Release 1.1 is this commit, 699eb4d.
 
 Stage times from the stage logs (eight threads)::
 

@@ -12,7 +12,11 @@ layers = {}
 styles = {
     "die": (0x000000, 1, 1), "core": (0x808080, 1, 1), "cell": (0x3a7bd5, 0, 0),
     "macro": (0xd55e00, 0, 2), "blockage": (0xcc0000, 5, 2), "pin": (0x009e73, 0, 3),
+    "mark": (0xe6007e, 0, 2),
 }
+# A marked cell is drawn as a square of this size in um, centred on it,
+# so that a single cell shows at the picture's scale
+MARK_SIZE = 1.6
 for kind in styles:
     layers[kind] = layout.layer(len(layers) + 1, 0, kind)
 
@@ -21,6 +25,9 @@ with open(dump_file) as stream:
     for line in stream:
         kind, *numbers = line.split()
         x0, y0, x1, y1 = (float(value) for value in numbers)
+        if kind == "mark":
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            x0, y0, x1, y1 = cx - MARK_SIZE / 2, cy - MARK_SIZE / 2, cx + MARK_SIZE / 2, cy + MARK_SIZE / 2
         top.shapes(layers[kind]).insert(kdb.DBox(x0, y0, x1, y1))
 
 # Draw macros and blockages above the cells

@@ -1,5 +1,7 @@
 # Layout picture: dump of die, macros, blockages, cells and pins
+# PICTURE_MARK, if set, is a name pattern of cells to mark (the ECO's cells)
 set db_file $::env(PICTURE_DB)
+set mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : ""}]
 set dump_file $::env(PICTURE_DUMP)
 read_db $db_file
 set block [ord::get_db_block]
@@ -17,6 +19,7 @@ box_line $out core [$block getCoreArea] $dbu
 foreach inst [$block getInsts] {
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
   if {$kind eq "cell" && [[$inst getMaster] getType] ne "CORE"} { continue }
+  if {$kind eq "cell" && $mark ne "" && [string match $mark [$inst getName]]} { set kind mark }
   box_line $out $kind [$inst getBBox] $dbu
 }
 foreach blockage [$block getBlockages] {
