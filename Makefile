@@ -337,16 +337,26 @@ ECO_CHECKS := eco-patch-bad saturation-sim
 # SIGNOFF_FLAGS passes flags to signoff run: --record renews runs/signoff.csv
 # from this run, after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base
+.PHONY: signoff signoff-checks signoff-base
 signoff:
 	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_DIR) build/bench build/signoff_eco build/simwork_eco
 	$(MAKE) eco-views
+	$(MAKE) signoff-checks
+
+# signoff run and the own checks side by side on the built ECO database,
+# the own checks at four threads; signoff's output goes to
+# build/signoff_eco.log and is printed at the end
+signoff-checks:
 	@failed=0; \
-	signoff run signoff/huila_sre_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/huila_sre_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $$check || failed=1; \
+	  $(MAKE) THREADS=4 BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $$check || failed=1; \
 	done; \
+	echo "== signoff run signoff/huila_sre_eco.toml"; \
+	wait $$signoff_pid || failed=1; \
+	cat build/signoff_eco.log; \
 	exit $$failed
 
 # Release 1.1's own sign-off, on its database without the ECO
