@@ -14,14 +14,45 @@ The figures in this guide come from run 11, the signed-off build of
 release 1.1, and each names the run that made it. A few still name run 08,
 release 1.0's build, where they were not read again on run 11: the pin
 positions of the abstract, whose floorplan and view scripts have not
-changed since, and the contents of the keep-out.
+changed since, and the contents of the keep-out. Release 1.2 (below) is
+not signed off yet and has no views.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 changed by an engineering change order on its
+routed database (*Plan of huila-sre*, section Engineering changes). Its
+ECO route has not completed yet (run 12), so it has no database, views or
+sign-off; this section says what the top level will see change. That is
+function only:
+
+- The 18 statistics counters of the status words stop at 0xFFFF and keep
+  it until reset (*Interface of huila-sre*, section Status words). Release
+  1.1 and 1.0 wrap to 0.
+- A memory test start is taken only if ``mbist_mode`` is sampled high at
+  the 3rd and 4th edges after the start is sampled (section Memory test
+  below). Release 1.1 and 1.0 take it when the mode is first sampled low
+  at the 4th edge and then end the run at once with ``mbist_fail``
+  cleared.
+
+The ECO's sign-off holds the ports, pins and their order, the outline,
+the placement of every existing cell and the clock tree to release 1.1's
+routed database, and it adds no flip-flop, so the scan chains, the supply
+grid, the SRAM placement and the port budgets stay as in release 1.1. The
+patch adds 239 cells and removes 71 (run 12, patch stage). Its views will
+be written again from the ECO's database: the GDS, SPEF and netlists
+change, and the figures of the Liberty views may move where a rerouted
+net lies on a port path. Do not mix views of the two releases.
 
 Hand-off views
 --------------
 
-``make views`` writes all views into ``build/huila_sre/views/`` from the
-routed database ``build/huila_sre/final.odb``, and first builds that
-database if any input of a flow stage has changed. Each file can also be
+``make views`` writes all views of release 1.1 into
+``build/huila_sre/views/`` from the routed database
+``build/huila_sre/final.odb``, and first builds that database if any input
+of a flow stage has changed. ``make eco-views`` writes those of release
+1.2 into ``build/huila_sre_eco/views/`` from the ECO's database
+``build/huila_sre_eco/final.odb``, with the same file names. Each file can also be
 built alone by its path (for example
 ``make build/huila_sre/views/huila_sre_SS.lib``).
 
@@ -223,7 +254,7 @@ guessed cell delay. Clock slew at the register clock pins is 51.8 ps at TT
 (limit 60 ps).
 
 The mode constraints of release 1.1's views (``huila_sre_func.sdc`` and
-the others, as built at tag ``v1.1``) count the port budgets from
+the others, as built at commit 699eb4d) count the port budgets from
 ``_128836_/CLK``, a register that the view script chose before it read
 the SPEF. Sign-off chose ``g_bank[3].u_bank.scan_lane[0]$_SDFF_PN0_/CLK``
 at SS, and the two registers' setup required times differ by 4.7 ps
@@ -338,8 +369,11 @@ controllers and must be high throughout.
    first sampled high, and the ports then hold ready and valid low. A
    transfer may still complete in those 3 cycles.
 2. Raise ``mbist_start``, so that it is sampled low and then high. All
-   three controllers start together. A new rise during a run starts the
-   run again.
+   three controllers start together, 4 edges after the start is sampled
+   high, if ``mbist_mode`` is still sampled high at the 3rd and 4th of
+   those edges (release 1.2); otherwise the start is not taken and
+   ``mbist_fail`` keeps the previous run's value. A new rise during a run
+   starts the run again.
 3. Wait for ``mbist_done``. It rises when all three controllers have
    finished, within 49,999 cycles of the start.
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Bit 0, 1 or 2 is high

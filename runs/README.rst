@@ -139,3 +139,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 0
      - 194.40
      - 76,002
+   * - `12 <12_release_1_2_eco_route.rst>`_
+     - b25ff7b and eco/rtl.patch
+     - 6
+     - release 1.1 rebuilt exactly; the release 1.2 ECO stopped in its detailed route (DRT-1231)
+     - +3.2 (release 1.1, ECO stage's own timing)
+     - 0
+     - +0.1 ps (FF, release 1.1, same)
+     - 0
+     - not run
+     - 194.40
+     - not read; the patch adds 239 and removes 71

@@ -6,26 +6,111 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design, run 11](runs/11_release_1_1.png)
+![Routed design of release 1.2, run 12, with the ECO's cells in magenta](runs/12_release_1_2.png)
 
-Release 1.1 (run 11, tag `v1.1` at commit 699eb4d) is the signed-off
-design: one `make THREADS=8 signoff` in a fresh clone with an empty build
-folder, alone on the machine, rebuilt it to GDS and the hand-off views
-without a stop and gave **SIGNOFF PASS** from `signoff run
-signoff/huila_sre.toml`, and every own check passed. Figures of SRAM paths
-rest on typical-only SRAM views and are estimates. Release 1.0 (run 08,
-tag `v1.0` at commit 008cdc9) can still be rebuilt from its tag; run 09
-rebuilt its flow inputs through the ECO stage with the same results.
+Release 1.1 (run 11, commit 699eb4d) is the signed-off design: one `make
+THREADS=8 signoff` in a fresh clone with an empty build folder, alone on
+the machine, rebuilt it to GDS and the hand-off views without a stop and
+gave **SIGNOFF PASS** from `signoff run signoff/huila_sre.toml`, and every
+own check passed. Figures of SRAM paths rest on typical-only SRAM views and
+are estimates. Release 1.0 (run 08, commit 008cdc9) can still be rebuilt
+from its commit.
 
-The RTL is frozen at commit b25ff7b, and no run since has called for an
-RTL change. The frozen floorplan is a square die of 196.56 um (38,635.8
-um2) around a core of 194.40 um (37,791.4 um2), sized for 53% utilization
-with the scan flip-flops counted, and the specification's limits hold the
-die area to that outline.
+Release 1.2 (saturating statistics counters, as an ECO on release 1.1's
+routed database) is **not signed off**. Its patches, ECO scripts and
+sign-off configuration are in place and its function checks pass, but in
+run 12 the ECO's detailed route stopped with an error after 5,738 s
+(section Release 1.2).
+
+The RTL of the released database is frozen at commit b25ff7b; release 1.2
+changes it by the patch `eco/rtl.patch`, applied by `make` to a copy. The
+frozen floorplan is a square die of 196.56 um (38,635.8 um2) around a core
+of 194.40 um (37,791.4 um2), sized for 53% utilization with the scan
+flip-flops counted, and the specification's limits hold the die area to
+that outline.
+
+## Releases and how to rebuild them
+
+The repository carries no tags; each release is named by its commit.
+
+| Release | Commit | Run | What it is | How to rebuild it |
+|---|---|---|---|---|
+| 1.0 | 008cdc9 | 08 | first signed-off design | `git checkout 008cdc9`, then `make THREADS=8 signoff` |
+| 1.1 | 699eb4d | 11 | 1.0 with far fewer hold buffers | `git checkout 699eb4d`, then `make THREADS=8 signoff`; from any later commit, `make THREADS=8 build/huila_sre/final.odb` rebuilds the same database, because no flow stage has changed since |
+| 1.2 | not yet | 12 (stopped) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff`, once its ECO route completes |
+
+Detailed routing takes eight threads and about 31 GB, so a rebuild must
+run alone on a machine of 48 GB. Since release 1.1 the flow scripts
+differ from 699eb4d only in `flow/write_timing_view.tcl`, which writes the
+hand-off constraints and Liberty views from the routed database and does
+not touch it (section Release 1.1).
+
+## Release 1.2
+
+Release 1.2 makes the 18 statistics counters of the status words stop at
+0xFFFF until reset (*Interface of huila-sre*, section Status words) and
+cancels a memory test start that `mbist_mode` ends before it reaches the
+controllers (section Memory test). It is made as an ECO on release 1.1's
+routed database, with `rtl/`, `constraints/` and every flow stage of
+release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
+
+- `eco/rtl.patch` and `eco/tb.patch` apply to a copy under `build/eco`
+  (`make eco-src`); synthesis of the patched RTL with the base settings is
+  the reference netlist.
+- `eco/functional_patch.py` finds the registers whose next state changed
+  by simulating both netlists, and patches each register group at one net
+  of its own cone or with the new cone. The patch adds 239 cells, removes
+  71 that drive nothing afterwards and moves 114 pins; the patched netlist
+  equals the new one at all 13,386 registers on 4,096 fresh patterns
+  (run 12, 33 s). `make eco-patch-bad` leaves the bad-bank counter out and
+  fails there, as it must.
+- `eco/patch.tcl` applies it to release 1.1's database before fill, places
+  the new cells with every start cell locked (largest move of a new cell
+  in legalization 7.6 um), removes the wires of the 645 touched nets and
+  routes them again; release 1.1's timing ECO and fill stages then run in
+  `build/huila_sre_eco`.
+- `signoff/huila_sre_eco.toml` includes the locked limits unchanged, proves
+  the ECO's database against the patched synthesis (`equiv`), holds ports,
+  pins, pin order, outline, placement and clock tree to the start database
+  (`[frozen]`, with the 71 removed cells listed and their reason), and
+  holds the cells added to 300 and the cells moved to none.
+
+What ran, and what did not:
+
+| Check | Result | Where |
+|---|---|---|
+| Release 1.1 rebuilt by `make` from an empty build folder | same figures as run 11 at every stage: 1,101 and 512 hold buffers, 613,602 um of wire with 0 violations, the timing ECO from -6.2/-5.1 ps to +3.2/+0.1 ps with 7 swaps | run 12 |
+| ECO patch and its own check | 239 added, 71 removed, 114 pins moved, equal at every register | run 12 |
+| ECO detailed route | **stopped**: `[ERROR DRT-1231] Pin g_lane[2].u_lane.put_data[133]$_DFF_P_/SE does not have access point` in the 3rd iteration (970 violations after the 2nd), after 5,738 s at 32.5 GB peak | run 12 |
+| ECO timing stage, fill, views, `signoff run` on the ECO configuration, own checks on the ECO's database | not run | - |
+| `signoff run signoff/huila_sre_eco.toml --only lock,design,bench,mutants,coverage` | pass: 15 of 15 bench runs, mutants 27 of 30 and 18 of 20 in control logic, coverage met | before run 12, on the same patches |
+| `make saturation-sim`: all 18 counters to 0xFFFF and past, the bad-bank counter entered from each value within four of the top and with four drops in one cycle, reset of saturated counters | SATURATION PASS (836 s); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | before run 12, on the same patches |
+| New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
+
+Open for release 1.2:
+
+- The ECO route does not complete (above). The cause is not traced yet: the
+  pin is the scan enable of an existing flip-flop; the patch touches
+  neither the flip-flop nor any of its four nets (read from the patch),
+  so a new cell legalized beside it or a touched net's new wires may have
+  taken its last access point.
+- Even up to that stop, the ECO's detailed route took 5,738 s and 32.5 GB,
+  against 8,943 s and 30.7 GB for release 1.1's whole detailed route on the
+  same machine (run 12): the router works over the whole die for 645 nets.
+  The target of an ECO stage well under a full detailed route is missed.
+- Setup and hold against release 1.1, the `[frozen]` and `equiv` figures,
+  and the own checks on the ECO's database have no figure yet.
+- Two mutants of the release 1.2 draw survive the testbench runs of
+  `signoff run`: 99 (the hold at 0xFFFF of bank 0's stale counter), which
+  `make saturation-sim` catches, and 109 (bank 2's sweep waits one or two
+  cycles longer), which no port shows (review table, Surviving mutants).
+- A one-edge low of `mbist_mode` within the 4 edges of a start is not
+  tested, nor a start held high through `rst_n` (review table, R20, R23).
+- The bench takes about 49 s in all, over sign-off's guidance of 40 s.
 
 ## Release 1.1
 
-Release 1.1 is commit 699eb4d, tagged `v1.1`. The commits after it add its
+Release 1.1 is commit 699eb4d. The commits after it add its
 run record and documents and change no flow stage; the one script that
 they change is the worst-path report (`runs/11_release_1_1.rst`, section
 Worst paths). It removes most of the hold buffers of release 1.0 at their
@@ -96,8 +181,8 @@ netlist only, three surviving mutants, the memory that detailed routing
 needs, an abstract that cannot describe the L-shaped outline, the memory
 test start that `mbist_mode` ends early, which has no test, the thin
 setup and hold margins, power that did not fall, and the reference
-register of the hand-off mode constraints, fixed after the release. `signoff/pending` does not
-exist: sign-off accepts one list of open items, and the locked testbench
+register of the hand-off mode constraints, fixed after the release. At
+release 1.1 `signoff/pending` did not exist: sign-off accepts one list of open items, and the locked testbench
 list `tb/pending` is that one (`SIGNOFF ERROR: there are two lists of
 open items, tb/pending and signoff/pending; keep one`, seen again with
 signoff 1.6d). No miss needed it. The release needs the tools listed
@@ -108,7 +193,7 @@ guide, *Integration of huila-sre*.
 
 ## Release 1.0
 
-Release 1.0 is commit 008cdc9, tagged `v1.0`. Run 08 is its release run.
+Release 1.0 is commit 008cdc9. Run 08 is its release run.
 Its flow inputs are unchanged up to commit 71fe551, which run 09 rebuilt
 through detailed routing with the same hold buffers (6,617 and 305), wire
 length (595,049 um) and slacks at the ECO stage (+13.4 ps setup, +5.6 ps
@@ -128,8 +213,7 @@ only, three surviving mutants, the memory that detailed routing needs,
 and an abstract that cannot describe the L-shaped outline. The release
 needs the tools listed under Tools.
 
-The integration guide at its tag describes its hand-off views; the guide
-now gives release 1.1's figures.
+The integration guide at that commit describes its hand-off views.
 
 ## Targets and results
 
@@ -162,8 +246,9 @@ now gives release 1.1's figures.
 | Protocol models | no error | both pass, both broken variants fail | ab1c3c0, `make model` |
 
 The testbench figures come from a Verilator build of the committed tree;
-mutants and coverage from `signoff run` in run 11. `signoff/pending` holds
-no row. These are open:
+mutants and coverage from `signoff run` in run 11. `signoff/pending` lists
+the `mbist_cancel` miss of release 1.1 (three rows: its bench run, its
+gate simulations and the mutants check that needs every run to pass). These are open:
 
 - The estimate of 50,000 cells did not hold. At six banks, the fewest that
   the specification accepts, synthesis gives 72,742 cells, and the plan
@@ -190,9 +275,11 @@ no row. These are open:
   `+test=base_update`, not on a proof. A fire-queue count bit stuck at 0
   in the full compare changes it only at a count of 5, and the queue is
   four deep.
-- A start that `mbist_mode` ends within 3 edges is not taken, and
-  `mbist_fail` keeps the previous run's value. The interface now says so
-  (after release 1.0), but no testbench run exercises it yet.
+- A start that `mbist_mode` ends within the 4 edges it takes to reach the
+  controllers is taken by release 1.1 and ends at once with `mbist_fail`
+  cleared; the new testbench run `mbist_cancel` fails on it, and
+  `signoff/pending` lists the miss. Release 1.2's patch cancels such a
+  start.
 - Detailed routing takes 31.3 GB of the machine's 47 GB at eight
   threads (run 11; 31.5 GB in run 08), so it must run alone: in run 05 a
   second rebuild beside a sign-off run was stopped there by the kernel's out-of-memory killer.
@@ -208,7 +295,7 @@ no row. These are open:
   against 102.07 mW (run 11, run 08). The buffers that went leaked little,
   and the scan links by clock gate made the route 3.1% longer on nets that
   switch in functional use.
-- Release 1.1's hand-off constraints of each mode (at tag `v1.1`) name as
+- Release 1.1's hand-off constraints of each mode (at commit 699eb4d) name as
   the port budgets' reference a register that `flow/write_timing_view.tcl`
   chose before it read the SPEF (`_128836_/CLK`), not the one that
   sign-off chose at SS; their setup required times differ by 4.7 ps
@@ -267,7 +354,13 @@ Other targets:
 | `make cts`, `make global_route` | the clock tree, and global route with repair and antenna checks |
 | `make route` | detailed route, the timing ECO on the routed database and fill, ending in `final.odb` |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, constraints by mode, scan chain and memory test descriptions |
-| `make signoff` | rebuilds everything from an empty build folder, runs `signoff run` whole and the project's own checks |
+| `make signoff` | rebuilds release 1.1's database from an empty build folder, applies the release 1.2 ECO, runs `signoff run signoff/huila_sre_eco.toml` whole and, beside it at four threads, the project's own checks on the ECO's database (`make signoff-checks` runs these two on built databases) |
+| `make signoff-base` | the same for release 1.1's database without the ECO, with `signoff/huila_sre.toml` |
+| `make eco-src` | applies `eco/rtl.patch` and `eco/tb.patch` to a copy under `build/eco/src` and writes its design description |
+| `make eco`, `make eco-views` | the ECO on release 1.1's routed database (patch, placement of the new cells, incremental route, timing ECO, fill) in `build/huila_sre_eco`, and its GDS and hand-off views |
+| `make eco-patch-bad` | the patch script with the bad-bank counter left out, which must fail its own simulation check |
+| `make saturation-sim` | the testbench run that drives all 18 statistics counters past 0xFFFF and resets them, on the patched sources (15 to 30 minutes) |
+| `make eco-picture` | the layout picture of the ECO's database with the ECO's cells marked |
 | `make ci-place` | the flow through scan stitching, with the checks of constraints, endpoints, macros and supplies |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim`, `make four-state-netlist` | scan shift through every chain, and the four-state simulation, on a database's netlist |
