@@ -291,6 +291,112 @@ failed on it as well. The plan has been changed for each.
        lane 0 blocked.
      - run 11
 
+Release 1.2
+-----------
+
+Release 1.2 changes the block as an ECO: the statistics counters saturate,
+and a memory test start is cancelled by a low ``mbist_mode`` at the edge
+where it reaches the controllers. The change was worked through in the same
+way, against the requirements, the plan and the RTL patch, and these cases
+failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 25 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+     - Last passed
+   * - R19
+     - The patch and the specification said that ``mbist_mode`` is held by
+       case analysis in every timed mode, so the new start gate would add
+       no timing path. The modes hold ``mbist_select`` instead, so the pin
+       reaches 58 sequencer registers of the three controllers in ``func``
+       and ``mbist`` with its 650 ps budget, and those registers join the
+       port registers of the clock window.
+     - minor
+     - The specification, the plan and the RTL comment say that the path
+       is timed. The constraints stay as they are, so that the cancel at
+       the 4th edge is timed.
+     - ``slack``, ``clocks`` and ``sdc`` of ``signoff run
+       signoff/huila_sre_eco.toml``
+     - none: ``signoff run`` on the ECO's database has not run (run 12 stopped in the ECO route)
+   * - R20
+     - With ``mbist_mode`` low at one edge within the 4 edges and high
+       again at the 3rd and 4th, the start is taken, while the
+       specification said that any low sample in the window cancels it.
+     - minor
+     - The specification states the condition that the RTL implements:
+       high at the 3rd and 4th edges.
+     - ``+test=mbist_fault,mbist_cancel`` covers a fall that stays low,
+       from each of edges 0 to 5. A low of one edge is not tested.
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810
+   * - R21
+     - ``mbist_done`` is the AND of the three controllers' done registers,
+       against the rule that every port is registered.
+     - minor
+     - None in the RTL, because an ECO should not add a register for it.
+       The specification names the exception, and the top level times the
+       output with its 650 ps budget.
+     - ``slack`` of ``signoff run``
+     - none: as R19
+   * - R22
+     - The testbench runs of ``signoff run`` bring only the bad-bank
+       counter to 0xFFFF, so a mutant of the hold at 0xFFFF in any other
+       counter survives the mutants check (mutant 99 of the release 1.2
+       draw, the stale counter of bank 0).
+     - minor
+     - ``make saturation-sim`` drives all 18 counters past 0xFFFF in 17.1
+       million cycles, outside the testbench runs of ``signoff run``
+       because of their time limit. With mutant 99 in the RTL it fails.
+     - ``make saturation-sim``
+     - ``make saturation-sim`` at af7d6d8
+   * - R23
+     - A start held high through ``rst_n`` with ``mbist_mode`` high is
+       taken 3 edges after reset ends, with no low sample seen.
+     - minor
+     - The specification states that the reset value counts as a low
+       sample. This was so in release 1.1 too.
+     - Not tested.
+     - none
+   * - R24
+     - The bad-bank counter takes up to four drops in one cycle, so at
+       0xFFFC to 0xFFFF a plain compare with 0xFFFF before adding would let
+       it wrap past the top to 0 to 3.
+     - major
+     - The patch adds the cycle's drop count in 17 bits and gives 0xFFFF
+       when bit 16 is set, so any step that would pass the top ends there.
+     - ``+test=bad_bank_top`` in the ``reset`` bench run: from 0xFFFB, four
+       drops in one cycle, then one to four in one cycle at the top.
+       ``make saturation-sim``: entry at 0xFFFC, 0xFFFD and 0xFFFE with one
+       drop, and four drops in one cycle after all counters reach 0xFFFF.
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810; ``make saturation-sim`` at af7d6d8
+   * - R25
+     - A saturated counter must still clear at reset, and count from 0
+       after it; a hold at 0xFFFF that took priority over reset would keep
+       it.
+     - major
+     - The patch keeps reset first in each counter's register; the hold
+       sits in the count path only.
+     - ``+test=bad_bank_top`` resets with the bad-bank counter at 0xFFFF
+       and counts three drops from 0; ``make saturation-sim`` resets with
+       all 18 counters at 0xFFFF and counts one of each from 0.
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810; ``make saturation-sim`` at af7d6d8
+   * - R26
+     - A status read of a word that holds a saturated counter: a carry out
+       of the counter would spill into the next field of the 64-bit word,
+       and a read must not change the counter.
+     - minor
+     - The counters are separate registers that the status mux only reads,
+       and the patch adds no carry out of bit 15.
+     - ``make saturation-sim`` reads every status word and compares all 64
+       bits with the model after each step at and past the top, so the
+       fields beside a saturated counter and repeated reads are checked.
+     - ``make saturation-sim`` at af7d6d8
+
 Surviving mutants
 -----------------
 
@@ -348,6 +454,28 @@ separated by commas, each from its own reset (``+test=config,base_update``).
        of both.
      - no
 
+   * - Stale counter of bank 0 at 0xFFFF keeps its value with bit 7
+       inverted (``sre_bank.sv``, the hold of ``stale_count``; release 1.2
+       only)
+     - ``make saturation-sim`` drives the stale counter of every bank past
+       0xFFFF and reads it back after each step.
+     - Survives the testbench runs of ``signoff run``, which reach 0xFFFF
+       on the bad-bank counter only (R22). ``make saturation-sim`` fails
+       with the mutant in the RTL.
+     - yes
+   * - Bank 2 sweep waits for the last event to land even with room in
+       every fire queue (``sre_bank.sv``, ``hold`` stuck at 1 in
+       ``stage_may_wait``; release 1.2 draw)
+     - ``+test=restart`` and ``+test=config``, which restart banks in
+       mid-traffic and check every list and the 128-cycle sweep.
+     - Survives. The sweep then starts one or two cycles later, after
+       the bank closes its queues, and the interface specification fixes
+       the length of the sweep and not the cycle at which it starts after
+       a START. This rests on reasoning, not on a proof.
+     - no
+
 ``signoff run signoff/huila_sre.toml --only mutants,coverage`` with these
 tests caught 27 of 30 mutants and 20 of 20 in control logic, with 99.7%
-of lines and 99.3% of branches covered.
+of lines and 99.3% of branches covered. On the release 1.2 sources
+(``signoff/huila_sre_eco.toml``) the draw caught 27 of 30 and 18 of 20,
+and coverage passed.

@@ -75,8 +75,12 @@ In iteration 2 it stopped::
   elapsed 5738.48 s, peak 32479224 KB
 
 The flip-flop and its four nets (``CLK``, ``D``, ``SE``, ``SI``) are not in
-the patch (read from ``patch.txt`` against the start netlist). The cause
-is not traced. What the figures show is that the router did not limit
+the patch (read from ``patch.txt`` against the start netlist). The patch and legalization, repeated without
+routing on the same start database, put the nearest new cell (an
+``OR2x2``) 43 um from the flip-flop, which sits in the top rows of lane 2
+beside the output buffers of the put pins; so no new cell took its access
+points. Pin access found 489 unique patterns over 5,119 pins, against
+483 over 5,085 in release 1.1's route. The cause is not traced further. What the figures show is that the router did not limit
 itself to the 645 touched nets: it read guides for every net, iterated
 over every region of the die and lengthened the wire by 6.7 mm, so the
 ECO stage took 64% of the time of the whole detailed route of release 1.1

@@ -83,8 +83,8 @@ What ran, and what did not:
 | ECO patch and its own check | 239 added, 71 removed, 114 pins moved, equal at every register | run 12 |
 | ECO detailed route | **stopped**: `[ERROR DRT-1231] Pin g_lane[2].u_lane.put_data[133]$_DFF_P_/SE does not have access point` in the 3rd iteration (970 violations after the 2nd), after 5,738 s at 32.5 GB peak | run 12 |
 | ECO timing stage, fill, views, `signoff run` on the ECO configuration, own checks on the ECO's database | not run | - |
-| `signoff run signoff/huila_sre_eco.toml --only lock,design,bench,mutants,coverage` | pass: 15 of 15 bench runs, mutants 27 of 30 and 18 of 20 in control logic, coverage met | before run 12, on the same patches |
-| `make saturation-sim`: all 18 counters to 0xFFFF and past, the bad-bank counter entered from each value within four of the top and with four drops in one cycle, reset of saturated counters | SATURATION PASS (836 s); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | before run 12, on the same patches |
+| `signoff run signoff/huila_sre_eco.toml --only lock,design,bench,mutants,coverage` | pass: 15 of 15 bench runs, mutants 27 of 30 and 18 of 20 in control logic, coverage met | coverage before run 12, at a commit not recorded; lock, design, bench and mutants in CI at 0b94810 |
+| `make saturation-sim`: all 18 counters to 0xFFFF and past, the bad-bank counter entered from each value within four of the top and with four drops in one cycle, reset of saturated counters | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
 | New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
 
 Open for release 1.2:
@@ -92,8 +92,8 @@ Open for release 1.2:
 - The ECO route does not complete (above). The cause is not traced yet: the
   pin is the scan enable of an existing flip-flop; the patch touches
   neither the flip-flop nor any of its four nets (read from the patch),
-  so a new cell legalized beside it or a touched net's new wires may have
-  taken its last access point.
+  and the nearest new cell lies 43 um away (run 12 record), so the new
+  cells did not block it; the cause is not traced.
 - Even up to that stop, the ECO's detailed route took 5,738 s and 32.5 GB,
   against 8,943 s and 30.7 GB for release 1.1's whole detailed route on the
   same machine (run 12): the router works over the whole die for 645 nets.
@@ -341,7 +341,16 @@ all six in 534 s in a fresh clone with an empty HOME, and at commit
 5eceaa5, with the scan chains by clock gate, all six in 692 s in a fresh
 clone with an empty HOME, beside a detailed route, and at commit 699eb4d,
 release 1.1, all six in 710 s in a fresh clone under `env -i` with an
-empty HOME.
+empty HOME. Since release 1.2's patches, CI also applies them and runs `signoff
+run signoff/huila_sre_eco.toml --only lock,design,bench,mutants`. At
+commit 0b94810, in a fresh clone under `env -i` with an empty HOME, it
+gave 7 passed and 1 failed in 848 s: the release 1.2 checks passed (15 of
+15 bench runs), and on the base configuration `coverage` failed, because
+coverage is taken only when every bench run passes and the `mbist_cancel`
+run fails on release 1.1. `signoff/pending` now lists that item with the
+other rows of the same miss; with it, the base function checks give
+SIGNOFF PARTIAL with bench, coverage and mutants open, and exit 0 (run
+by hand at commit af7d6d8 in 193 s). CI has not been rerun whole since.
 
 Other targets:
 
