@@ -6,7 +6,7 @@ counter reaches its threshold it replays a list of put descriptors on one of
 four put lanes, rebased through a base register file. It is one flat block
 in the ASAP7 kit at 800 MHz, with six counter banks and 16 SRAM macros.
 
-![Routed design of release 1.2, run 12, with the ECO's cells in magenta](runs/12_release_1_2.png)
+![Routed design of release 1.1, run 11](runs/11_release_1_1.png)
 
 Release 1.1 (run 11, commit 699eb4d) is the signed-off design: one `make
 THREADS=8 signoff` in a fresh clone with an empty build folder, alone on
@@ -89,11 +89,12 @@ What ran, and what did not:
 
 Open for release 1.2:
 
-- The ECO route does not complete (above). The cause is not traced yet: the
-  pin is the scan enable of an existing flip-flop; the patch touches
+- The ECO route does not complete (above), and the cause is not traced:
+  the pin is the scan enable of an existing flip-flop, the patch touches
   neither the flip-flop nor any of its four nets (read from the patch),
   and the nearest new cell lies 43 um away (run 12 record), so the new
-  cells did not block it; the cause is not traced.
+  cells did not block it. In the start database the pin has its access
+  point.
 - Even up to that stop, the ECO's detailed route took 5,738 s and 32.5 GB,
   against 8,943 s and 30.7 GB for release 1.1's whole detailed route on the
   same machine (run 12): the router works over the whole die for 645 nets.
@@ -110,10 +111,10 @@ Open for release 1.2:
 
 ## Release 1.1
 
-Release 1.1 is commit 699eb4d. The commits after it add its
-run record and documents and change no flow stage; the one script that
-they change is the worst-path report (`runs/11_release_1_1.rst`, section
-Worst paths). It removes most of the hold buffers of release 1.0 at their
+Release 1.1 is commit 699eb4d. The commits after it change no flow
+stage; the scripts of release 1.1 that they change are the worst-path
+report and the view script (`runs/11_release_1_1.rst`, section Worst
+paths). It removes most of the hold buffers of release 1.0 at their
 cause, with the RTL, outline, pins,
 macros, power grid, modes and limits unchanged. What changed from 1.0:
 
@@ -350,7 +351,9 @@ coverage is taken only when every bench run passes and the `mbist_cancel`
 run fails on release 1.1. `signoff/pending` now lists that item with the
 other rows of the same miss; with it, the base function checks give
 SIGNOFF PARTIAL with bench, coverage and mutants open, and exit 0 (run
-by hand at commit af7d6d8 in 193 s). CI has not been rerun whole since.
+by hand at commit af7d6d8 in 193 s). At commit b6aa696 CI gave 8
+passed, 0 failed in 837 s, in a fresh clone under `env -i` with an empty
+HOME.
 
 Other targets:
 
