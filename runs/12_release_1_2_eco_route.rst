@@ -82,11 +82,14 @@ beside the output buffers of the put pins; so no new cell took its access
 points. Pin access found 489 unique patterns over 5,119 pins, against
 483 over 5,085 in release 1.1's route, and in the start database each
 signal pin of the flip-flop, ``SE`` included, has one preferred access
-point (read with ``getPrefAccessPoints``). The cause is not traced
-further. One reading that fits, not tested: the router computes pin
-access again with the start's wires in place, and a pattern chosen for
-the flip-flop's class no longer serves this instance once a ripped-up
-net beside it is routed again. What the figures show is that the router did not limit
+point (read with ``getPrefAccessPoints``). After the run,
+``pin_access`` on the patched and legalized database (the patch and
+legalization repeated, no routing) also gave that ``SE`` pin one preferred
+access point, so neither the placement nor pin access on the placed
+cells removes it; what takes it inside the detailed route is not traced.
+These two reads were made with scratch scripts that are not committed.
+
+What the figures show is that the router did not limit
 itself to the 645 touched nets: it read guides for every net, iterated
 over every region of the die and lengthened the wire by 6.7 mm, so the
 ECO stage took 64% of the time of the whole detailed route of release 1.1
