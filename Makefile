@@ -278,16 +278,26 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.sha | $(BASE_BUILD)/5_3_eco.odb $(ECO
 	/usr/bin/time -f 'elapsed %e s, peak %M KB' python3 eco/functional_patch.py $(ECO_BUILD)/start.v $(ECO_DIR)/1_synth.v $@ \
 	  2>&1 | tee $(ECO_BUILD)/logs/patch.log
 
-# Patch, place and route the new cells, with every start cell held in place
-# Its stamp takes the patch's content, so that a change of the patch script
-# that leaves the patch as it is routes nothing again
-$(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/patch.txt FORCE
+# Patch, place and global route the new cells, with every start cell held in
+# place. Its stamp takes the patch's content, so that a change of the patch
+# script that leaves the patch as it is routes nothing again
+$(ECO_BUILD)/5_1_patched.sha: $(ECO_BUILD)/patch.txt FORCE
 	@$(STAMP) $@ $(BASE_BUILD)/5_3_eco.sha $(ECO_BUILD)/patch.txt eco/patch.tcl flow/settings.tcl \
 	  constraints/huila_sre_flow.sdc $(SDC_COMMON)
 
-$(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha
+$(ECO_BUILD)/5_1_patched.odb: $(ECO_BUILD)/5_1_patched.sha
 	ECO_START=$(BASE_BUILD)/5_3_eco.odb ECO_PATCH=$(ECO_BUILD)/patch.txt BUILD_DIR=$(ECO_BUILD) \
-	  $(OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_2_detail_route.log
+	  $(OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_1_patched.log
+	@test -s $(ECO_BUILD)/reroute.txt
+
+# Detailed route of the patched nets only: every other net's wires are held
+# as fixed shapes while the router runs, and given back unchanged after it
+$(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/5_1_patched.sha FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/5_1_patched.sha eco/hold_wires.py eco/route.sh eco/route.tcl flow/settings.tcl \
+	  constraints/huila_sre_flow.sdc $(SDC_COMMON)
+
+$(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha | $(ECO_BUILD)/5_1_patched.odb
+	/usr/bin/time -f 'ECO route elapsed %e s' eco/route.sh $(ECO_BUILD) $(THREADS) 2>&1 | tee $(ECO_BUILD)/logs/5_2_detail_route.log
 
 # Timing ECO and fill: release 1.1's own stages, run in the ECO's folder
 $(ECO_BUILD)/5_3_eco.sha: $(ECO_BUILD)/5_2_detail_route.sha FORCE

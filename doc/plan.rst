@@ -1201,10 +1201,33 @@ counter out and must fail there.
 ``eco/patch.tcl`` applies the edits to the routed database before fill,
 places each new cell near the pins it connects with every existing cell
 locked, legalizes only the new cells, removes the wires of the nets that
-the edits touch and routes those nets again with incremental global route
-and detailed route, then repairs antennas. The release's own timing ECO
-stage and fill then run on the result in the ECO's build folder, and GDS,
-SPEF and every hand-off view are written again from it.
+the edits touch and global routes those nets again incrementally.
+``eco/route.sh`` then detail routes them with every other net held:
+``eco/hold_wires.py`` copies each held net's routed wire, shape by shape,
+into special wires of that net, which the detailed router reads as fixed
+shapes, so that it routes only the nets of the change, checks their wires
+against the held ones, and neither moves nor reconnects a held wire; the
+routed wire itself is kept off the net while the router runs, since the
+router drops the routed wires of the special nets that it reads. A net
+with a wire on M1 or M2 over a new cell (widened by 0.1 um) is routed again
+too, since such a wire can cover the new cell's pins. If the router ends a
+round with violations, the held nets that they name are routed too in the
+next round, from the patched database again (three rounds at most, the
+last of 64 iterations). Antennas of the new wires are repaired within the
+same session. The copies are then dropped, the kept wires put back, and the
+step fails if any held net's routed wire is not exactly as it was.
+
+Holding the wires is what makes the route an ECO. Run 12 showed why: the
+detailed router, given the patched database with all its wires, reread
+every net, worked every region of the die for three full passes, and
+stopped with DRT-1231 on a flip-flop pin 43 um from any new cell. The
+run 13 record gives the likely mechanism: the pin's existing wire ends on
+its M2 shape on one side of a boundary of the router's work regions, and
+its preferred access point lies on the other.
+
+The release's own timing ECO stage and fill then run on the result in the
+ECO's build folder, and GDS, SPEF and every hand-off view are written
+again from it.
 
 What is rebuilt. ``make eco`` rebuilds the release's database from clean
 if it is missing, and only the stages after the patch in

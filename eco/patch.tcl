@@ -1,4 +1,4 @@
-# Functional ECO on the routed database
+# Functional ECO on the routed database: patch, place and global route
 
 source flow/settings.tcl
 set ::clock_tree_built 1
@@ -166,13 +166,11 @@ foreach name [dict keys $touched] {
 puts "Nets to route again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Repair antennas that the new wires show, and route again around the changes
-if {[check_antennas -report_file $report_dir/antennas_eco.rpt]} {
-  repair_antennas
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $report_dir/antennas_eco.rpt
+# The nets to route, for the route stage, which holds every other net's wires
+set out [open $build_dir/reroute.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[find_net $name] ne "NULL"} { puts $out $name }
 }
+close $out
 
-write_db $build_dir/5_2_detail_route.odb
+write_db $build_dir/5_1_patched.odb
