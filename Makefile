@@ -323,7 +323,8 @@ eco-patch-bad: | $(ECO_BUILD)/patch.txt
 	  echo "the patch check failed with the bad-bank counter left out, as it must"; \
 	else echo "the patch check stopped without a verdict"; tail -n 5 $(ECO_BUILD)/logs/patch_bad.log; exit 1; fi
 
-# The own checks read some earlier stages, which the ECO shares with release 1.1
+# The own checks read some earlier stages, which the ECO shares with release 1.1,
+# and the scan chain listing (the ECO adds no flip-flop; run 13 found it missing)
 ECO_SHARED := 2_3_scan_swap 4_1_cts 5_1_global_route
 
 .PHONY: eco-src eco eco-views
@@ -331,6 +332,8 @@ eco-src: $(ECO_DIR)/design.json
 
 eco: $(ECO_BUILD)/final.odb
 	@for stage in $(ECO_SHARED); do ln -sfn ../$(notdir $(BASE_BUILD))/$$stage.odb $(ECO_BUILD)/$$stage.odb; done
+	@mkdir -p $(ECO_BUILD)/reports
+	@ln -sfn ../../$(notdir $(BASE_BUILD))/reports/scan_chains.txt $(ECO_BUILD)/reports/scan_chains.txt
 
 eco-views: eco
 	$(MAKE) BUILD=$(ECO_BUILD) SIM_DIR=build/simwork_eco $(ECO_BUILD)/final.gds views
@@ -354,10 +357,13 @@ signoff:
 	$(MAKE) signoff-checks
 
 # signoff run and the own checks side by side on the built ECO database,
+# after the patched sources and design description that signoff reads (run
+# 13 found them missing after make eco-views alone),
 # the own checks at four threads; signoff's output goes to
 # build/signoff_eco.log and is printed at the end
 signoff-checks:
 	@failed=0; \
+	$(MAKE) eco-src || failed=1; \
 	signoff run signoff/huila_sre_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \

@@ -15,15 +15,16 @@ release 1.1, and each names the run that made it. A few still name run 08,
 release 1.0's build, where they were not read again on run 11: the pin
 positions of the abstract, whose floorplan and view scripts have not
 changed since, and the contents of the keep-out. Release 1.2 (below) is
-not signed off yet and has no views.
+not signed off yet; its views exist from run 13 but are not for use.
 
 Release 1.2
 -----------
 
 Release 1.2 is release 1.1 changed by an engineering change order on its
 routed database (*Plan of huila-sre*, section Engineering changes). Its
-ECO route has not completed yet (run 12), so it has no database, views or
-sign-off; this section says what the top level will see change. That is
+ECO routed to the end in run 13 and its views were written, but it is not
+signed off (slew on one net of the patch, spacing markers among the new
+wires); this section says what the top level will see change. That is
 function only:
 
 - The 18 statistics counters of the status words stop at 0xFFFF and keep
@@ -38,11 +39,14 @@ function only:
 The ECO's sign-off holds the ports, pins and their order, the outline,
 the placement of every existing cell and the clock tree to release 1.1's
 routed database, and it adds no flip-flop, so the scan chains, the supply
-grid, the SRAM placement and the port budgets stay as in release 1.1. The
-patch adds 239 cells and removes 71 (run 12, patch stage). Its views will
-be written again from the ECO's database: the GDS, SPEF and netlists
-change, and the figures of the Liberty views may move where a rerouted
-net lies on a port path. Do not mix views of the two releases.
+grid, the SRAM placement and the port budgets stay as in release 1.1. In
+run 13 the patch added 239 cells and removed 71, and sign-off's ``frozen``
+check found no start cell moved, 39 resized (threshold flavour swaps of the
+timing ECO stage) and 1,272 nets rerouted; the ports, pins, abstract and
+views passed the project's view checks (957 pins agree with the netlist).
+The views are written again from the ECO's database: the GDS, SPEF and
+netlists change, and the figures of the Liberty views may move where a
+rerouted net lies on a port path. Do not mix views of the two releases.
 
 Hand-off views
 --------------

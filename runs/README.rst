@@ -150,3 +150,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - not run
      - 194.40
      - not read; the patch adds 239 and removes 71
+   * - `13 <13_release_1_2_eco.rst>`_
+     - b25ff7b and eco/rtl.patch
+     - 6
+     - release 1.2 ECO routed with untouched nets held, GDS and views; SIGNOFF FAIL on electrical (one net), drc and routing (spacing in the ECO's region), record
+     - +2.4
+     - 0
+     - 0.0 ps (FF)
+     - 0
+     - 52 markers in the sample
+     - 194.40
+     - 76,170

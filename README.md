@@ -17,10 +17,13 @@ are estimates. Release 1.0 (run 08, commit 008cdc9) can still be rebuilt
 from its commit.
 
 Release 1.2 (saturating statistics counters, as an ECO on release 1.1's
-routed database) is **not signed off**. Its patches, ECO scripts and
-sign-off configuration are in place and its function checks pass, but in
-run 12 the ECO's detailed route stopped with an error after 5,738 s
-(section Release 1.2).
+routed database) is **not signed off**. Its ECO now routes to the end, by
+holding every net that it leaves alone, and the ECO's database passes
+`frozen`, `equiv`, `lvs`, `slack` and most other checks of `signoff run`,
+but in run 13 it misses the slew limit on one net that the patch drives
+from a single new gate, and `drc` and `routing` find spacing markers
+between the new wires and their neighbours in the ECO's region (section
+Release 1.2).
 
 The RTL of the released database is frozen at commit b25ff7b; release 1.2
 changes it by the patch `eco/rtl.patch`, applied by `make` to a copy. The
@@ -37,7 +40,7 @@ The repository carries no tags; each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 008cdc9 | 08 | first signed-off design | `git checkout 008cdc9`, then `make THREADS=8 signoff` |
 | 1.1 | 699eb4d | 11 | 1.0 with far fewer hold buffers | `git checkout 699eb4d`, then `make THREADS=8 signoff`; from any later commit, `make THREADS=8 build/huila_sre/final.odb` rebuilds the same database, because no flow stage has changed since |
-| 1.2 | not yet | 12 (stopped) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff`, once its ECO route completes |
+| 1.2 | not yet | 13 (not signed off) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff` rebuilds 1.1 and applies the ECO; it does not yet give SIGNOFF PASS |
 
 Detailed routing takes eight threads and about 31 GB, so a rebuild must
 run alone on a machine of 48 GB. Since release 1.1 the flow scripts
@@ -67,7 +70,14 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
 - `eco/patch.tcl` applies it to release 1.1's database before fill, places
   the new cells with every start cell locked (largest move of a new cell
   in legalization 7.6 um), removes the wires of the 645 touched nets and
-  routes them again; release 1.1's timing ECO and fill stages then run in
+  global routes them again. `eco/route.sh` then detail routes them with
+  every other net held: `eco/hold_wires.py` copies each held net's wires
+  into special wires that the router takes as fixed, keeps the wires
+  themselves off the net, and puts them back after the route, failing
+  unless every one is exactly as it was. Nets with an M1 or M2 wire over a
+  new cell (611) are routed again too, and a round that ends with
+  violations routes the held nets that they name in the next round.
+  Release 1.1's timing ECO and fill stages then run in
   `build/huila_sre_eco`.
 - `signoff/huila_sre_eco.toml` includes the locked limits unchanged, proves
   the ECO's database against the patched synthesis (`equiv`), holds ports,
@@ -75,32 +85,51 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   (`[frozen]`, with the 71 removed cells listed and their reason), and
   holds the cells added to 300 and the cells moved to none.
 
-What ran, and what did not:
+What ran, and what did not (run 13, at commit 0acebf9 with the two
+Makefile fixes of its record; `runs/13_release_1_2_eco.rst`):
 
 | Check | Result | Where |
 |---|---|---|
 | Release 1.1 rebuilt by `make` from an empty build folder | same figures as run 11 at every stage: 1,101 and 512 hold buffers, 613,602 um of wire with 0 violations, the timing ECO from -6.2/-5.1 ps to +3.2/+0.1 ps with 7 swaps | run 12 |
-| ECO patch and its own check | 239 added, 71 removed, 114 pins moved, equal at every register | run 12 |
-| ECO detailed route | **stopped**: `[ERROR DRT-1231] Pin g_lane[2].u_lane.put_data[133]$_DFF_P_/SE does not have access point` in the 3rd iteration (970 violations after the 2nd), after 5,738 s at 32.5 GB peak | run 12 |
-| ECO timing stage, fill, views, `signoff run` on the ECO configuration, own checks on the ECO's database | not run | - |
-| `signoff run signoff/huila_sre_eco.toml --only lock,design,bench,mutants,coverage` | pass: 15 of 15 bench runs, mutants 27 of 30 and 18 of 20 in control logic, coverage met | coverage before run 12, at a commit not recorded; lock, design, bench and mutants in CI at 0b94810 |
-| `make saturation-sim`: all 18 counters to 0xFFFF and past, the bad-bank counter entered from each value within four of the top and with four drops in one cycle, reset of saturated counters | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
+| ECO patch and its own check | 239 added, 71 removed, 114 pins moved, equal at every register; `make eco-patch-bad` fails as it must | runs 12 and 13 |
+| ECO detailed route | 1,257 nets routed (645 touched, 611 over new cells, 1 named by a round-1 violation), 76,416 held and put back unchanged; round 1 ended with 3 violations, round 2 with 0; no antenna violation | run 13 |
+| ECO stage time and memory, routed database to GDS | 4,507 s at 17.0 GB peak, against 8,943 s at 30.7 GB for release 1.1's whole detailed route on the same machine: half of it, **target of well under it missed** | run 13 |
+| Timing ECO stage on the ECO's database | -205.1/-0.4 ps before, 48 flavour swaps, +1.0/0.0 ps after (release 1.1: +3.2/+0.1 ps) | run 13 |
+| `signoff run signoff/huila_sre_eco.toml` | **SIGNOFF FAIL**: `electrical` (35 pins of one net over the slew limit, 560 ps at SS against 320 ps; its driver over the capacitance limit), `drc` (50 markers of M2/M3 corner spacing and 2 of M4 spacing, in the ECO's region), `routing` (11 of 16 items: corner spacing and end-of-line markers between pairs of nets there, at least 256) and `record` (no row for the ECO in `runs/signoff.csv`); `frozen` (239 added, 71 removed, 39 resized, 0 moved, 1,272 nets rerouted), `equiv`, `lvs`, `slack`, `bench`, `mutants`, `coverage`, `gatesim` and the rest pass (record) | run 13 |
+| Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains, after the chain listing was linked), four-state, clock report, worst paths; each probe fails as it must | run 13 |
+| `make saturation-sim` | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
 | New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
 
 Open for release 1.2:
 
-- The ECO route does not complete (above), and the cause is not traced:
-  the pin is the scan enable of an existing flip-flop, the patch touches
-  neither the flip-flop nor any of its four nets (read from the patch),
-  and the nearest new cell lies 43 um away (run 12 record), so the new
-  cells did not block it. In the start database the pin has its access
-  point.
-- Even up to that stop, the ECO's detailed route took 5,738 s and 32.5 GB,
-  against 8,943 s and 30.7 GB for release 1.1's whole detailed route on the
-  same machine (run 12): the router works over the whole die for 645 nets.
-  The target of an ECO stage well under a full detailed route is missed.
-- Setup and hold against release 1.1, the `[frozen]` and `equiv` figures,
-  and the own checks on the ECO's database have no figure yet.
+- The slew miss: the patch drives the memory test start cancel's net (35
+  loads in three controllers over 125 um) from one `NOR2x1`, where release
+  1.1 had placement repair buffers that the patch removed with the cells
+  they served. `eco/patch.tcl` now (after run 13) puts such a net behind
+  a `BUFx12f` and one `BUFx4f` per group of at most 12 loads; on the
+  patched, placed database this removes the net's slew misses in a
+  placement estimate, but it has not been routed or signed off.
+- The DRC and routing markers: 50 corner spacing markers on M2 and M3
+  and 2 spacing markers on M4 in the DRC sample, and at least 256 corner
+  spacing and end-of-line markers between pairs of nets in `routing`, in
+  the region of the new cells, which the router did not report. Not yet traced; the held wires are given to the router as
+  special wires copied from the routed wire's path shapes, and a shape
+  that the copy misses (a patch rectangle, for one) would let a new wire
+  come too close.
+- The ECO stage takes half of a full detailed route (above): each round
+  runs pin access over every cell and three passes over every region of
+  the die, and the route took two rounds.
+- Setup and hold are not all at least as good as release 1.1's (`make
+  worst-paths` on each database): `func`/`mbist` setup at SS +2.4 ps
+  against +3.2 ps (SRAM read of lane 3's descriptors to `put_data[63]`, a
+  path that the ECO does not change: its margin moved with the 48 flavour
+  swaps and the rerouted nets of the timing ECO stage, not traced further),
+  hold at FF 0.0 ps against +0.12 ps (`u_cfg.desc_low[21]` to lane 3's
+  descriptor SRAM input), setup at FF +243.9 ps against +271.6 ps (on the
+  memory test start path behind the unbuffered net); hold at SS +11.9 ps
+  as before. `signoff run` finds every mode and corner met.
+- No clean `make THREADS=8 signoff` from an empty build folder has run on
+  the route method of run 13 (about five hours on this machine).
 - Two mutants of the release 1.2 draw survive the testbench runs of
   `signoff run`: 99 (the hold at 0xFFFF of bank 0's stale counter), which
   `make saturation-sim` catches, and 109 (bank 2's sweep waits one or two
@@ -352,8 +381,10 @@ run fails on release 1.1. `signoff/pending` now lists that item with the
 other rows of the same miss; with it, the base function checks give
 SIGNOFF PARTIAL with bench, coverage and mutants open, and exit 0 (run
 by hand at commit af7d6d8 in 193 s). At commit b6aa696 CI gave 8
-passed, 0 failed in 837 s, in a fresh clone under `env -i` with an empty
-HOME.
+passed, 0 failed in 837 s, and at commit 0acebf9 (the ECO route that
+holds untouched nets) 8 passed, 0 failed in 838 s beside that ECO route
+running at eight threads, each in a fresh clone under `env -i` with an
+empty HOME.
 
 Other targets:
 
