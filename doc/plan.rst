@@ -1200,8 +1200,12 @@ counter out and must fail there.
 
 ``eco/patch.tcl`` applies the edits to the routed database before fill,
 places each new cell near the pins it connects with every existing cell
-locked, legalizes only the new cells, removes the wires of the nets that
-the edits touch and global routes those nets again incrementally.
+locked, legalizes only the new cells, puts a net that a new cell drives
+with more than 12 loads behind a strong buffer and one buffer per group
+of at most 12 loads (legalized the same way; added after run 13, whose
+ECO left such a net 240 ps over the slew limit), removes the wires of the
+nets that the edits touch and global routes those nets again
+incrementally.
 ``eco/route.sh`` then detail routes them with every other net held:
 ``eco/hold_wires.py`` copies each held net's routed wire, shape by shape,
 into special wires of that net, which the detailed router reads as fixed

@@ -6,7 +6,8 @@
 hold: the nets on REROUTE_LIST (the nets that the patch touched, and nets
 that an earlier route named in a violation) lose their routed wires and are
 routed again. So is every net with a wire on M1 or M2, or a via between them,
-over a cell that PATCH adds (widened by HALO on each side): such a wire
+over a cell that PATCH adds, or a buffer that eco/patch.tcl adds (widened
+by HALO on each side): such a wire
 can cover the new cell's pins, which the router could then not reach.
 Every other routed signal net is held: it becomes a special net whose
 special wires copy its routed wire shape by shape, so that the detailed
@@ -94,6 +95,14 @@ class NewCells:
                 count += 1
         if count == 0:
             raise SystemExit(f"no new cell in {patch_path}")
+        # The buffers that eco/patch.tcl adds on a new net of high fanout
+        for inst in block.getInsts():
+            if inst.getName().startswith("eco_sat_buf_"):
+                box = inst.getBBox()
+                rect = (box.xMin() - HALO, box.yMin() - HALO, box.xMax() + HALO, box.yMax() + HALO)
+                for key in self.keys(rect):
+                    self.grid[key].append(rect)
+                count += 1
         self.count = count
 
     @staticmethod

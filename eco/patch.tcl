@@ -156,6 +156,93 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# Split the loads of a patched net of high fanout over buffers
+# The patch can hand a new gate a net of many loads that release 1.1 had
+# buffered: in run 13 a new NOR2x1 drove 35 loads over 125 um (560 ps of
+# slew at SS in sign-off against 320 ps), where release 1.1 had placement
+# repair buffers that the patch removes with the cells they served. Each
+# touched net that a new cell drives with more than max_fanout loads keeps
+# its driver, which drives one strong buffer beside it; that buffer drives
+# one buffer per group of at most max_fanout loads, the groups taken in
+# order of position, each at the centre of its loads. The buffers are
+# legalized with every other cell held.
+set max_fanout 12
+set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set group_master [$db findMaster BUFx4f_ASAP7_75t_R]
+if {$root_master eq "NULL" || $group_master eq "NULL"} { error "no buffer master" }
+set buffers {}
+proc new_buffer {master net x y} {
+  global block buffers touched
+  set index [llength $buffers]
+  set buffer [odb::dbInst_create $block $master eco_sat_buf_$index]
+  set out [odb::dbNet_create $block eco_sat_net_buf_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set touched [$out getName] 1
+  lappend buffers $buffer
+  return $out
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [find_net $name]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set driver NULL
+  set new_loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $x $y $iterm]
+      if {[dict exists $new_names [$inst getName]]} { incr new_loads }
+    }
+  }
+  set count [llength $sinks]
+  if {$count <= $max_fanout || $driver eq "NULL" || ![dict exists $new_names [$driver getName]]} continue
+  lassign [$driver getLocation] x y
+  set root [new_buffer $root_master $net $x $y]
+  set groups [expr {($count + $max_fanout - 1) / $max_fanout}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lrange $sinks [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    set xs 0
+    set ys 0
+    foreach sink $group {
+      lassign $sink x y
+      incr xs $x
+      incr ys $y
+    }
+    set out [new_buffer $group_master $root [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  puts "Net $name: $count loads ($new_loads new) split over $groups buffers behind one"
+}
+puts "Buffers added: [llength $buffers]"
+if {[llength $buffers]} {
+  global_connect
+  set buffer_names [dict create]
+  foreach inst $buffers { dict set buffer_names [$inst getName] 1 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $buffer_names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
 # Route the touched nets again, and only those
 foreach name [dict keys $touched] {
   set net [find_net $name]
