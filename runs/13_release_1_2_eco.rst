@@ -186,8 +186,12 @@ so either it does not apply these rules between a routed net and a
 special wire, or the special wires it saw differ from the routed wires
 put back (they were copied from the routed wire's path shapes, and a
 shape that the copy misses would let a new wire come too close). Which
-one was not traced in this run; whether each pair is one held and one
-routed net was not read either.
+one was not traced in this run. Of the 262 pairs in sign-off's routing
+report, 231 are one held net and one routed net, 25 one routed net and a
+net found in neither list, 2 one held net and such a net, and 4 two such
+nets (names that the lists spell with escaped brackets; read against
+``held.txt`` and ``routed.txt`` with a scratch script), so the markers are
+where new wires meet held ones.
 
 Own checks on the ECO's database (``make signoff-checks``, four threads):
 floorplan PASS; SLVT 6.24% of 76,170 cells (limit 28%), and the 1% probe

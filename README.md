@@ -112,7 +112,11 @@ Open for release 1.2:
 - The DRC and routing markers: 50 corner spacing markers on M2 and M3
   and 2 spacing markers on M4 in the DRC sample, and at least 256 corner
   spacing and end-of-line markers between pairs of nets in `routing`, in
-  the region of the new cells, which the router did not report. Not yet traced; the held wires are given to the router as
+  the region of the new cells, which the router did not report; 231 of
+  the 262 pairs that `routing` names are one held net and one routed net
+  (run 13 record), so the router did not keep these rules between its new
+  wires and the held nets' special wires, or saw special wires that differ
+  from the routed wires put back. Not yet traced; the held wires are given to the router as
   special wires copied from the routed wire's path shapes, and a shape
   that the copy misses (a patch rectangle, for one) would let a new wire
   come too close.
