@@ -353,7 +353,7 @@ failed on it.
        million cycles, outside the testbench runs of ``signoff run``
        because of their time limit. With mutant 99 in the RTL it fails.
      - ``make saturation-sim``
-     - ``make saturation-sim`` at af7d6d8
+     - ``make saturation-sim`` in run 13 (commit 697b2a3)
    * - R23
      - A start held high through ``rst_n`` with ``mbist_mode`` high is
        taken 3 edges after reset ends, with no low sample seen.
@@ -373,7 +373,7 @@ failed on it.
        drops in one cycle, then one to four in one cycle at the top.
        ``make saturation-sim``: entry at 0xFFFC, 0xFFFD and 0xFFFE with one
        drop, and four drops in one cycle after all counters reach 0xFFFF.
-     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810; ``make saturation-sim`` at af7d6d8
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0acebf9 and in run 13; ``make saturation-sim`` in run 13 (commit 697b2a3)
    * - R25
      - A saturated counter must still clear at reset, and count from 0
        after it; a hold at 0xFFFF that took priority over reset would keep
@@ -384,7 +384,7 @@ failed on it.
      - ``+test=bad_bank_top`` resets with the bad-bank counter at 0xFFFF
        and counts three drops from 0; ``make saturation-sim`` resets with
        all 18 counters at 0xFFFF and counts one of each from 0.
-     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810; ``make saturation-sim`` at af7d6d8
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0acebf9 and in run 13; ``make saturation-sim`` in run 13 (commit 697b2a3)
    * - R26
      - A status read of a word that holds a saturated counter: a carry out
        of the counter would spill into the next field of the 64-bit word,
@@ -395,7 +395,21 @@ failed on it.
      - ``make saturation-sim`` reads every status word and compares all 64
        bits with the model after each step at and past the top, so the
        fields beside a saturated counter and repeated reads are checked.
-     - ``make saturation-sim`` at af7d6d8
+     - ``make saturation-sim`` in run 13 (commit 697b2a3)
+   * - R27
+     - The patch can hand a new gate a net that release 1.1 had buffered:
+       in run 13 the memory test start cancel's net (35 loads over 125 um)
+       came from one ``NOR2x1`` at 560 ps of slew, since the patch removes
+       the placement repair buffers with the cells they served. And the
+       ECO's route checks its new wires against the held nets only as the
+       router checks special wires: run 13 left corner spacing and
+       end-of-line markers between new and held wires.
+     - major
+     - ``eco/patch.tcl`` buffers a net that a new cell drives with more
+       than 12 loads (after run 13). The spacing misses have no fix yet.
+     - ``electrical``, ``drc`` and ``routing`` of ``signoff run
+       signoff/huila_sre_eco.toml``
+     - none: both fail in run 13 and are listed in ``signoff/pending``
 
 Surviving mutants
 -----------------
