@@ -387,8 +387,9 @@ SIGNOFF PARTIAL with bench, coverage and mutants open, and exit 0 (run
 by hand at commit af7d6d8 in 193 s). At commit b6aa696 CI gave 8
 passed, 0 failed in 837 s, and at commit 0acebf9 (the ECO route that
 holds untouched nets) 8 passed, 0 failed in 838 s beside that ECO route
-running at eight threads, each in a fresh clone under `env -i` with an
-empty HOME.
+running at eight threads, and at commit 65336cb (run 13's record, the
+buffered patch) 8 passed, 0 failed in 826 s, each in a fresh clone under
+`env -i` with an empty HOME.
 
 Other targets:
 
@@ -404,7 +405,7 @@ Other targets:
 | `make signoff` | rebuilds release 1.1's database from an empty build folder, applies the release 1.2 ECO, runs `signoff run signoff/huila_sre_eco.toml` whole and, beside it at four threads, the project's own checks on the ECO's database (`make signoff-checks` runs these two on built databases) |
 | `make signoff-base` | the same for release 1.1's database without the ECO, with `signoff/huila_sre.toml` |
 | `make eco-src` | applies `eco/rtl.patch` and `eco/tb.patch` to a copy under `build/eco/src` and writes its design description |
-| `make eco`, `make eco-views` | the ECO on release 1.1's routed database (patch, placement of the new cells, incremental route, timing ECO, fill) in `build/huila_sre_eco`, and its GDS and hand-off views |
+| `make eco`, `make eco-views` | the ECO on release 1.1's routed database (patch, placement of the new cells and buffers, incremental global route, detailed route of the patched nets with every other net held, timing ECO, fill) in `build/huila_sre_eco`, and its GDS and hand-off views |
 | `make eco-patch-bad` | the patch script with the bad-bank counter left out, which must fail its own simulation check |
 | `make saturation-sim` | the testbench run that drives all 18 statistics counters past 0xFFFF and resets them, on the patched sources (15 to 30 minutes) |
 | `make eco-picture` | the layout picture of the ECO's database with the ECO's cells marked |
