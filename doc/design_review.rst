@@ -344,16 +344,26 @@ failed on it.
      - ``slack`` of ``signoff run``
      - none: as R19
    * - R22
-     - The testbench runs of ``signoff run`` bring only the bad-bank
+     - The testbench runs of ``signoff run`` brought only the bad-bank
        counter to 0xFFFF, so a mutant of the hold at 0xFFFF in any other
-       counter survives the mutants check (mutant 99 of the release 1.2
+       counter survived the mutants check (mutant 99 of the release 1.2
        draw, the stale counter of bank 0).
      - minor
-     - ``make saturation-sim`` drives all 18 counters past 0xFFFF in 17.1
-       million cycles, outside the testbench runs of ``signoff run``
-       because of their time limit. With mutant 99 in the RTL it fails.
-     - ``make saturation-sim``
-     - ``make saturation-sim`` in run 13 (commit 697b2a3)
+     - ``+test=bank_counter_top``, added to the ``reset`` bench run, takes
+       the stale counters of banks 0 and 2 and the generation-error
+       counters of banks 1 and 3 to 0xFFFF and three events past it, each
+       bank at one event a cycle on its own port, in about 66,300 cycles.
+       The other eight bank counters would add 65,536 cycles for every
+       four, the bad-packet counter about 131,000 (the decoder takes a bad
+       header every two cycles) and the list errors 16.8 million (256
+       cycles each), so these stay with ``make saturation-sim``, which
+       drives all 18 counters past 0xFFFF in 17.1 million cycles. Both
+       fail with mutant 99 in the RTL.
+     - ``bench`` and ``mutants`` of ``signoff run
+       signoff/huila_sre_eco.toml``; ``make saturation-sim``
+     - ``signoff run signoff/huila_sre_eco.toml --only bench,mutants`` on
+       the commit that added the test; ``make saturation-sim`` in run 13
+       (commit 697b2a3)
    * - R23
      - A start held high through ``rst_n`` with ``mbist_mode`` high is
        taken 3 edges after reset ends, with no low sample seen.
@@ -382,8 +392,10 @@ failed on it.
      - The patch keeps reset first in each counter's register; the hold
        sits in the count path only.
      - ``+test=bad_bank_top`` resets with the bad-bank counter at 0xFFFF
-       and counts three drops from 0; ``make saturation-sim`` resets with
-       all 18 counters at 0xFFFF and counts one of each from 0.
+       and counts three drops from 0; ``+test=bank_counter_top`` resets
+       with four bank counters at 0xFFFF and counts two events of each
+       from 0; ``make saturation-sim`` resets with all 18 counters at
+       0xFFFF and counts one of each from 0.
      - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0acebf9 and in run 13; ``make saturation-sim`` in run 13 (commit 697b2a3)
    * - R26
      - A status read of a word that holds a saturated counter: a carry out
@@ -471,11 +483,13 @@ separated by commas, each from its own reset (``+test=config,base_update``).
    * - Stale counter of bank 0 at 0xFFFF keeps its value with bit 7
        inverted (``sre_bank.sv``, the hold of ``stale_count``; release 1.2
        only)
-     - ``make saturation-sim`` drives the stale counter of every bank past
-       0xFFFF and reads it back after each step.
-     - Survives the testbench runs of ``signoff run``, which reach 0xFFFF
-       on the bad-bank counter only (R22). ``make saturation-sim`` fails
-       with the mutant in the RTL.
+     - ``+test=bank_counter_top`` in the ``reset`` bench run drops 65,534
+       stale events on bank 0, then one and three more, and reads the
+       status word after each step (R22). ``make saturation-sim`` drives
+       the stale counter of every bank past 0xFFFF.
+     - Caught. The status word of bank 0 reads 0xFF81 after the three
+       events past the top, where 0xFFFF is expected. ``make
+       saturation-sim`` also fails with the mutant in the RTL.
      - yes
    * - Bank 2 sweep waits for the last event to land even with room in
        every fire queue (``sre_bank.sv``, ``hold`` stuck at 1 in
@@ -485,11 +499,17 @@ separated by commas, each from its own reset (``+test=config,base_update``).
      - Survives. The sweep then starts one or two cycles later, after
        the bank closes its queues, and the interface specification fixes
        the length of the sweep and not the cycle at which it starts after
-       a START. This rests on reasoning, not on a proof.
+       a START. At the ports one more event of a stream may then be
+       applied before the sweep instead of after it. Section Iterations
+       of the interface specification allows both, since it gives no
+       cycle at which a START reaches the bank, and ``+test=restart``
+       accepts a probe on either side. This rests on reasoning, not on a
+       proof.
      - no
 
 ``signoff run signoff/huila_sre.toml --only mutants,coverage`` with these
 tests caught 27 of 30 mutants and 20 of 20 in control logic, with 99.7%
 of lines and 99.3% of branches covered. On the release 1.2 sources
 (``signoff/huila_sre_eco.toml``) the draw caught 27 of 30 and 18 of 20,
-and coverage passed.
+and coverage passed; with ``+test=bank_counter_top`` it catches 27 of 30
+and 19 of 20, with survivors 4, 8, 26 and 109.

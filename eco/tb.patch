@@ -7,7 +7,7 @@ diff -ru a/design.json b/design.json
      "plusargs": ["+test=workload", "+test=latency", "+test=restart", "+test=mbist", "+test=generations",
 -                 "+test=contention", "+test=backpressure,lane_queue", "+test=config,base_update", "+test=reset",
 +                 "+test=contention", "+test=backpressure,lane_queue", "+test=config,base_update",
-+                 "+test=reset,bad_bank_top",
++                 "+test=reset,bad_bank_top,bank_counter_top",
                   "+test=mbist_fault,mbist_cancel +sram_fault=g_bank[1].u_bank.u_image.u_ram:0:0:1 +expect_fail=001",
                   "+test=mbist_fault,mbist_abort +sram_fault=g_bank[5].u_bank.u_live.u_ram:127:63:0 +expect_fail=010",
                   "+test=mbist_fault +sram_fault=g_lane[3].u_lane.u_desc.u_ram:255:127:1 +expect_fail=100"]
@@ -59,7 +59,7 @@ diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
      end
      check_row(0, probe_row);
      check_status(8'h10);
-@@ -2571,6 +2571,193 @@
+@@ -2571,6 +2571,258 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -141,6 +141,71 @@ diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
 +    reset_engine();
 +    check_status(8'h01);
 +    drops_in_one_cycle(3);
++  endtask
++
++  // Banks 0 to 3 take one dropped event a cycle each, bank b on port b.
++  // Banks 0 and 2 count them as stale, banks 1 and 3 as generation errors.
++  localparam int TOP_BANKS = 4;
++
++  function automatic bit top_bank_stale(int bank);
++    return bank % 2 == 0;
++  endfunction
++
++  function automatic int top_bank_count(int bank);
++    return top_bank_stale(bank) ? int'(model.stale[bank]) : int'(model.generation_errors[bank]);
++  endfunction
++
++  // Dropped event number n of a bank, over every row and distance of its kind
++  function automatic logic [31:0] top_bank_word(int bank, int number);
++    int row;
++    int distance;
++    row = number % ROWS;
++    if (top_bank_stale(bank))
++      distance = 128 + (number / ROWS) % 128;
++    else
++      distance = 2 + (number / ROWS) % 126;
++    return event_word(bank, row, model.live[bank][row].generation + 8'(distance), 1 + number % 8191);
++  endfunction
++
++  // Drop count events on each bank, then read its status word
++  task automatic drop_on_top_banks(int count, int expected);
++    logic [63:0] value;
++    int first;
++    for (int b = 0; b < TOP_BANKS; b++) begin
++      first = top_bank_count(b);
++      for (int i = 0; i < count; i++)
++        ev_push(b, top_bank_word(b, first + i));
++    end
++    wait_events_sent(count + 1000);
++    step(16);
++
++    // compare model and status word
++    for (int b = 0; b < TOP_BANKS; b++) begin
++      if (top_bank_count(b) != expected)
++        abort($sformatf("bench setup: bank %0d counter %h in the model, not %h", b, top_bank_count(b), expected));
++      status_read(8'h10 + b, '1, value);
++      say($sformatf("bank %0d %s counter %h", b, top_bank_stale(b) ? "stale" : "generation-error",
++                    top_bank_stale(b) ? value[15:0] : value[31:16]));
++    end
++  endtask
++
++  task automatic test_bank_counter_top();
++    say("reset, then drop 65,534 events on each of banks 0 to 3 at one a cycle per bank");
++    reset_engine();
++    drop_on_top_banks(COUNTER_TOP - 1, COUNTER_TOP - 1);
++
++    say("one more on each bank, to 0xFFFF");
++    drop_on_top_banks(1, COUNTER_TOP);
++
++    say("three more on each bank, which stay at 0xFFFF");
++    drop_on_top_banks(3, COUNTER_TOP);
++    check_all_status();
++
++    say("reset clears the saturated counters, which then count from 0");
++    reset_engine();
++    check_all_status();
++    drop_on_top_banks(2, 2);
++    check_all_status();
 +  endtask
 +
 +  // Add count to every counter but the lane list errors: stale and
@@ -253,11 +318,12 @@ diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
  
    // A run takes a comma-separated list of tests, each from its own reset
    initial begin
-@@ -2611,6 +2798,8 @@
+@@ -2611,6 +2863,9 @@
          "base_update": test_base_update();
          "lane_queue": test_lane_queue();
          "reset": test_reset();
 +        "bad_bank_top": test_bad_bank_top();
++        "bank_counter_top": test_bank_counter_top();
 +        "saturation": test_saturation();
          default: fail($sformatf("unknown test %s", test_name));
        endcase

@@ -134,13 +134,24 @@ Open for release 1.2:
   as before. `signoff run` finds every mode and corner met.
 - No clean `make THREADS=8 signoff` from an empty build folder has run on
   the route method of run 13 (about five hours on this machine).
-- Two mutants of the release 1.2 draw survive the testbench runs of
-  `signoff run`: 99 (the hold at 0xFFFF of bank 0's stale counter), which
-  `make saturation-sim` catches, and 109 (bank 2's sweep waits one or two
-  cycles longer), which no port shows (review table, Surviving mutants).
+- Mutant 109 of the release 1.2 draw (bank 2's sweep waits one or two
+  cycles longer) survives the testbench runs of `signoff run`; the
+  interface specification allows what the ports show of it (review table,
+  Surviving mutants). Mutant 99 (the hold at 0xFFFF of bank 0's stale
+  counter) is caught by `+test=bank_counter_top` in the `reset` bench run:
+  `signoff run signoff/huila_sre_eco.toml --only bench,mutants` passes
+  bench, and mutants with 27 of 30 and 19 of 20 caught (survivors 4, 8,
+  26 and 109). The bad-packet counter, the list errors and eight of the
+  twelve bank counters reach 0xFFFF only in `make saturation-sim` (R22).
 - A one-edge low of `mbist_mode` within the 4 edges of a start is not
   tested, nor a start held high through `rst_n` (review table, R20, R23).
-- The bench takes about 49 s in all, over sign-off's guidance of 40 s.
+- The bench runs take 12.3 s together in that `signoff run`
+  (`rtl_simulation_s`), against 11.6 s in `signoff run
+  signoff/huila_sre_eco.toml --only bench` before `bank_counter_top`,
+  both beside other jobs. The `reset` run simulates 92,186 cycles in 3.6 s
+  there, against 0.9 s before. Built at -O0 as `make bench` builds it and
+  run one after another, the twelve release 1.2 runs take 67.9 s, and
+  53.1 s with the `reset` run as before, over sign-off's guidance of 40 s.
 
 ## Release 1.1
 
