@@ -1209,10 +1209,16 @@ incrementally.
 ``eco/route.sh`` then detail routes them with every other net held:
 ``eco/hold_wires.py`` copies each held net's routed wire, shape by shape,
 into special wires of that net, which the detailed router reads as fixed
-shapes, so that it routes only the nets of the change, checks their wires
-against the held ones, and neither moves nor reconnects a held wire; the
-routed wire itself is kept off the net while the router runs, since the
-router drops the routed wires of the special nets that it reads. A net
+shapes, so that it routes only the nets of the change and neither moves
+nor reconnects a held wire; the routed wire itself is kept off the net
+while the router runs, since the router drops the routed wires of the
+special nets that it reads. The router's checker does not apply the
+corner spacing and end-of-line keep-out rules of M2 to M5 between a
+routed wire and a special wire, which left 262 pairs of nets too close in
+run 13. It does apply them against obstructions, so every held shape
+within 0.3 um of a global route guide of a net to be routed is also given
+to the router as an obstruction on its layers (about 507,000 for this
+patch), and the obstructions are removed again with the copies. A net
 with a wire on M1 or M2 over a new cell (widened by 0.1 um) is routed again
 too, since such a wire can cover the new cell's pins. If the router ends a
 round with violations, the held nets that they name are routed too in the

@@ -21,9 +21,17 @@ router would otherwise carry the stored access points of pins that it no
 longer gives access to, and stop when it writes them back. ROUTED_LIST gets
 the names of the nets to be routed.
 
+The router's checker reports no corner spacing and no end-of-line
+keep-out violation between a routed wire and a special wire (run 13 left
+262 such net pairs). It does against an obstruction, so each held shape
+that lies within NEAR_GUIDE of a guide of a net to be routed is also given
+as an obstruction on its layers; the obstructions' first id and count go
+to HELD_LIST.obstructions.
+
 release: the held nets lose the copies and are regular nets again, with
-their kept routed wires put back. The release fails if any held net's
-routed wire differs from what it was at hold time.
+their kept routed wires put back, and the obstructions are removed. The
+release fails if any held net's routed wire differs from what it was at
+hold time.
 """
 import collections
 import hashlib
@@ -33,6 +41,7 @@ import sys
 import odb
 
 HALO = 100          # nm on each side of a new cell
+NEAR_GUIDE = 300    # nm around a guide of a routed net
 NEAR_LAYERS = {"M1", "M2"}
 BUCKET = 2000       # nm, grid of the search for new cells
 
@@ -119,6 +128,55 @@ class NewCells:
         return False
 
 
+class RouteGuides:
+    """The guides of the nets to be routed, widened by NEAR_GUIDE, by layer."""
+
+    def __init__(self, block, names):
+        self.grid = collections.defaultdict(list)
+        self.count = 0
+        for name in names:
+            net = block.findNet(name)
+            if net is None:
+                continue
+            for guide in net.getGuides():
+                box = guide.getBox()
+                rect = (box.xMin() - NEAR_GUIDE, box.yMin() - NEAR_GUIDE,
+                        box.xMax() + NEAR_GUIDE, box.yMax() + NEAR_GUIDE)
+                layer = guide.getLayer().getName()
+                for key in NewCells.keys(rect):
+                    self.grid[(layer,) + key].append(rect)
+                self.count += 1
+
+    def near(self, layer, rect):
+        for key in NewCells.keys(rect):
+            for guide in self.grid.get((layer,) + key, ()):
+                if rect[0] < guide[2] and guide[0] < rect[2] and rect[1] < guide[3] and guide[1] < rect[3]:
+                    return True
+        return False
+
+
+def obstruct(block, shape, guides):
+    """Obstructions for one held shape near a routed net's guide; their number."""
+    if shape[0] == "rect":
+        _, layer, x1, y1, x2, y2 = shape
+        if not guides.near(layer.getName(), (x1, y1, x2, y2)):
+            return 0
+        odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+        return 1
+    via, x, y = shape[1], shape[2], shape[3]
+    if not any(guides.near(name, shape[4:8]) for name in via_layers(via)):
+        return 0
+    count = 0
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is None:
+            continue
+        odb.dbObstruction_create(block, layer, box.xMin() + x, box.yMin() + y,
+                                 box.xMax() + x, box.yMax() + y)
+        count += 1
+    return count
+
+
 def over_new_cell(shapes, cells):
     for shape in shapes:
         if shape[0] == "rect":
@@ -135,6 +193,7 @@ def hold(block, patch_path, reroute, held_path, routed_path):
     routed = []
     near = 0
     counts = {"rect": 0, "tech_via": 0, "block_via": 0}
+    near_shapes = []
     for net in block.getNets():
         if net.isSpecial():
             continue
@@ -164,6 +223,7 @@ def hold(block, patch_path, reroute, held_path, routed_path):
                 odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
             else:
                 odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+        near_shapes.append(shapes)
         sha = digest(net)
         net.setSpecial()
         net.clearGuides()
@@ -173,6 +233,15 @@ def hold(block, patch_path, reroute, held_path, routed_path):
         # reads, special ones too, so the wire is kept off the net meanwhile
         held.append((name, sha, wire.getId()))
         wire.detach()
+    # Obstructions beside the routes to come
+    guides = RouteGuides(block, routed)
+    first_id = max((obstruction.getId() for obstruction in block.getObstructions()), default=0) + 1
+    obstructions = 0
+    for shapes in near_shapes:
+        for shape in shapes:
+            obstructions += obstruct(block, shape, guides)
+    with open(held_path + ".obstructions", "w") as out:
+        out.write(f"{first_id} {obstructions}\n")
     with open(held_path, "w") as out:
         for name, sha, wire_id in held:
             out.write(f"{name} {sha} {wire_id}\n")
@@ -183,6 +252,8 @@ def hold(block, patch_path, reroute, held_path, routed_path):
           f"({len(reroute)} listed, {near} more with a wire over a new cell)")
     print(f"Held nets: {len(held)}, with {counts['rect']} wire shapes, "
           f"{counts['tech_via']} tech vias, {counts['block_via']} generated vias")
+    print(f"Obstructions: {obstructions} from the held shapes near {guides.count} guides "
+          f"of the nets to route")
 
 
 def release(block, held_path):
@@ -208,6 +279,17 @@ def release(block, held_path):
             if digest(net) != sha:
                 changed += 1
                 print(f"held net {name}: routed wire changed")
+    # Obstructions of the hold
+    with open(held_path + ".obstructions") as numbers:
+        first_id, expected = (int(word) for word in numbers.read().split())
+    removed = 0
+    for obstruction in list(block.getObstructions()):
+        if obstruction.getId() >= first_id:
+            odb.dbObstruction_destroy(obstruction)
+            removed += 1
+    if removed != expected:
+        raise SystemExit(f"{removed} obstructions removed, {expected} made at hold time")
+    print(f"Obstructions removed: {removed}")
     print(f"Released nets: {count}, routed wires changed: {changed}")
     if changed:
         raise SystemExit("a held net's routed wire changed")
