@@ -39,10 +39,29 @@ proc patch_net {name} {
   return $net
 }
 
+# Give a new load of an input port the port's buffer output
+# The port net of an input feeds only its buffer, and sign-off fails a
+# port that meets logic directly (run 14: mbist_mode).
+proc behind_port_buffer {name} {
+  global behind_buffers
+  set net [find_net $name]
+  if {$net eq "NULL"} { return $name }
+  set ports [$net getBTerms]
+  set loads [$net getITerms]
+  if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT" || [llength $loads] != 1} {
+    return $name
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return $name }
+  incr behind_buffers
+  return [[[$buffer findITerm Y] getNet] getName]
+}
+
 global_route -start_incremental
 
 # Apply the patch: new cells, moved pins, cells that drive nothing
 set touched [dict create]
+set behind_buffers 0
 set added {}
 set moved 0
 set removed {}
@@ -57,7 +76,11 @@ while {[gets $patch line] >= 0} {
       if {$master eq "NULL"} { error "no master $master_name" }
       set inst [odb::dbInst_create $block $master $name]
       foreach {pin net_name} $words {
-        [$inst findITerm $pin] connect [patch_net $net_name]
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+          set net_name [behind_port_buffer $net_name]
+        }
+        $iterm connect [patch_net $net_name]
       }
       lappend added $inst
     }
@@ -69,7 +92,7 @@ while {[gets $patch line] >= 0} {
       }
       patch_net $old_name
       $iterm disconnect
-      $iterm connect [patch_net $new_name]
+      $iterm connect [patch_net [behind_port_buffer $new_name]]
       incr moved
     }
     remove {
@@ -88,6 +111,7 @@ while {[gets $patch line] >= 0} {
 }
 close $patch
 puts "Patch: [llength $added] cells added, $moved pins moved, [llength $removed] cells removed"
+puts "Input port loads placed behind the port buffer: $behind_buffers"
 
 # Drop nets that the removed cells leave without pins
 set dropped 0
