@@ -418,10 +418,17 @@ failed on it.
        end-of-line markers between new and held wires.
      - major
      - ``eco/patch.tcl`` buffers a net that a new cell drives with more
-       than 12 loads (after run 13). The spacing misses have no fix yet.
+       than 12 loads (run 14: the slew and capacitance misses are gone),
+       and connects a new load of an input port behind the port's buffer
+       (after run 14, whose patch put ``eco_sat_217`` on ``mbist_mode``
+       itself). ``eco/hold_wires.py`` gives the router the held shapes
+       near the new routes as obstructions too, since the router checks
+       corner spacing against obstructions and not against special wires
+       (run 14: 76 routing and 2 DRC markers, against 262 and 52).
      - ``electrical``, ``drc`` and ``routing`` of ``signoff run
        signoff/huila_sre_eco.toml``
-     - none: both fail in run 13 and are listed in ``signoff/pending``
+     - slew and capacitance pass in run 14; ``port_buffers``, ``drc`` and
+       ``routing`` fail there and are listed in ``signoff/pending``
 
 Surviving mutants
 -----------------

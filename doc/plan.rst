@@ -1203,7 +1203,9 @@ places each new cell near the pins it connects with every existing cell
 locked, legalizes only the new cells, puts a net that a new cell drives
 with more than 12 loads behind a strong buffer and one buffer per group
 of at most 12 loads (legalized the same way; added after run 13, whose
-ECO left such a net 240 ps over the slew limit), removes the wires of the
+ECO left such a net 240 ps over the slew limit), connects a new load of
+an input port behind the port's buffer (added after run 14, whose patch
+put a gate on ``mbist_mode`` itself), removes the wires of the
 nets that the edits touch and global routes those nets again
 incrementally.
 ``eco/route.sh`` then detail routes them with every other net held:
@@ -1218,7 +1220,9 @@ routed wire and a special wire, which left 262 pairs of nets too close in
 run 13. It does apply them against obstructions, so every held shape
 within 0.3 um of a global route guide of a net to be routed is also given
 to the router as an obstruction on its layers (about 507,000 for this
-patch), and the obstructions are removed again with the copies. A net
+patch), and the obstructions are removed again with the copies. In run
+14 this took sign-off's routing markers from 262 to 76, all still between
+a new wire and a held one; why the router leaves those is open. A net
 with a wire on M1 or M2 over a new cell (widened by 0.1 um) is routed again
 too, since such a wire can cover the new cell's pins. If the router ends a
 round with violations, the held nets that they name are routed too in the

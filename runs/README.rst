@@ -161,3 +161,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 52 markers in the sample
      - 194.40
      - 76,170
+   * - `14 <14_release_1_2_eco.rst>`_
+     - b25ff7b and eco/rtl.patch
+     - 6
+     - release 1.2 ECO with the buffered patch and held shapes near the new routes as obstructions; SIGNOFF FAIL on record (pending row left over), open on electrical (mbist_mode unbuffered), drc (2) and routing (76 markers)
+     - +2.5
+     - 0
+     - +0.2 ps (FF)
+     - 0
+     - 2 markers in the sample
+     - 194.40
+     - 76,174

@@ -17,13 +17,14 @@ are estimates. Release 1.0 (run 08, commit 008cdc9) can still be rebuilt
 from its commit.
 
 Release 1.2 (saturating statistics counters, as an ECO on release 1.1's
-routed database) is **not signed off**. Its ECO now routes to the end, by
+routed database) is **not signed off**. Its ECO routes to the end, by
 holding every net that it leaves alone, and the ECO's database passes
-`frozen`, `equiv`, `lvs`, `slack` and most other checks of `signoff run`,
-but in run 13 it misses the slew limit on one net that the patch drives
-from a single new gate, and `drc` and `routing` find spacing markers
-between the new wires and their neighbours in the ECO's region (section
-Release 1.2).
+`frozen`, `equiv`, `lvs`, `slack`, `electrical` slew and capacitance and
+most other checks of `signoff run`. In run 14 `routing` still finds 76
+spacing markers and `drc` 2, each between a new wire and a held one, and
+the patch left the port `mbist_mode` without its input buffer, which the
+patch script now fixes but which has not been routed (section Release
+1.2).
 
 The RTL of the released database is frozen at commit b25ff7b; release 1.2
 changes it by the patch `eco/rtl.patch`, applied by `make` to a copy. The
@@ -40,7 +41,7 @@ The repository carries no tags; each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 008cdc9 | 08 | first signed-off design | `git checkout 008cdc9`, then `make THREADS=8 signoff` |
 | 1.1 | 699eb4d | 11 | 1.0 with far fewer hold buffers | `git checkout 699eb4d`, then `make THREADS=8 signoff`; from any later commit, `make THREADS=8 build/huila_sre/final.odb` rebuilds the same database, because no flow stage has changed since |
-| 1.2 | not yet | 13 (not signed off) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff` rebuilds 1.1 and applies the ECO; it does not yet give SIGNOFF PASS |
+| 1.2 | not yet | 14 (not signed off) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff` rebuilds 1.1 and applies the ECO; it does not yet give SIGNOFF PASS |
 
 Detailed routing takes eight threads and about 31 GB, so a rebuild must
 run alone on a machine of 48 GB. Since release 1.1 the flow scripts
@@ -69,14 +70,21 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   fails there, as it must.
 - `eco/patch.tcl` applies it to release 1.1's database before fill, places
   the new cells with every start cell locked (largest move of a new cell
-  in legalization 7.6 um), removes the wires of the 645 touched nets and
-  global routes them again. `eco/route.sh` then detail routes them with
-  every other net held: `eco/hold_wires.py` copies each held net's wires
-  into special wires that the router takes as fixed, keeps the wires
-  themselves off the net, and puts them back after the route, failing
-  unless every one is exactly as it was. Nets with an M1 or M2 wire over a
-  new cell (611) are routed again too, and a round that ends with
-  violations routes the held nets that they name in the next round.
+  in legalization 7.6 um), puts a net that a new cell drives with more
+  than 12 loads behind buffers (4 buffers for the memory test start
+  cancel's net), connects a new load of an input port behind the port's
+  buffer (after run 14), removes the wires of the touched nets (649 in
+  run 14) and global routes them again. `eco/route.sh` then detail routes
+  them with every other net held: `eco/hold_wires.py` copies each held
+  net's wires into special wires that the router takes as fixed, keeps the
+  wires themselves off the net, and puts them back after the route,
+  failing unless every one is exactly as it was. The router does not
+  check corner spacing and end-of-line keep-out against special wires, but
+  does against obstructions, so held shapes within 0.3 um of a new net's
+  guide are given as obstructions too (507,000 in run 14) and removed at
+  the release. Nets with an M1 or M2 wire over a new cell (626) are
+  routed again too, and a round that ends with violations routes the held
+  nets that they name in the next round.
   Release 1.1's timing ECO and fill stages then run in
   `build/huila_sre_eco`.
 - `signoff/huila_sre_eco.toml` includes the locked limits unchanged, proves
@@ -85,55 +93,52 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   (`[frozen]`, with the 71 removed cells listed and their reason), and
   holds the cells added to 300 and the cells moved to none.
 
-What ran, and what did not (run 13, at commit 0acebf9 with the two
-Makefile fixes of its record; `runs/13_release_1_2_eco.rst`):
+What ran, and what did not (run 14, at commit 8c06cfd;
+`runs/14_release_1_2_eco.rst`):
 
 | Check | Result | Where |
 |---|---|---|
 | Release 1.1 rebuilt by `make` from an empty build folder | same figures as run 11 at every stage: 1,101 and 512 hold buffers, 613,602 um of wire with 0 violations, the timing ECO from -6.2/-5.1 ps to +3.2/+0.1 ps with 7 swaps | run 12 |
-| ECO patch and its own check | 239 added, 71 removed, 114 pins moved, equal at every register; `make eco-patch-bad` fails as it must | runs 12 and 13 |
-| ECO detailed route | 1,257 nets routed (645 touched, 611 over new cells, 1 named by a round-1 violation), 76,416 held and put back unchanged; round 1 ended with 3 violations, round 2 with 0; no antenna violation | run 13 |
-| ECO stage time and memory, routed database to GDS | 4,507 s at 17.0 GB peak, against 8,943 s at 30.7 GB for release 1.1's whole detailed route on the same machine: half of it, **target of well under it missed** | run 13 |
-| Timing ECO stage on the ECO's database | -205.1/-0.4 ps before, 48 flavour swaps, +1.0/0.0 ps after (release 1.1: +3.2/+0.1 ps) | run 13 |
-| `signoff run signoff/huila_sre_eco.toml` | **SIGNOFF FAIL**: `electrical` (35 pins of one net over the slew limit, 560 ps at SS against 320 ps; its driver over the capacitance limit), `drc` (50 markers of M2/M3 corner spacing and 2 of M4 spacing, in the ECO's region), `routing` (11 of 16 items: corner spacing and end-of-line markers between pairs of nets there, at least 256) and `record` (no row for the ECO in `runs/signoff.csv`); `frozen` (239 added, 71 removed, 39 resized, 0 moved, 1,272 nets rerouted), `equiv`, `lvs`, `slack`, `bench`, `mutants`, `coverage`, `gatesim` and the rest pass (record) | run 13 |
-| Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains, after the chain listing was linked), four-state, clock report, worst paths; each probe fails as it must | run 13 |
+| ECO patch and its own check | 239 added and 4 buffers, 71 removed, 114 pins moved, equal at every register; `make eco-patch-bad` fails as it must | runs 12 to 14 |
+| ECO detailed route | 1,276 nets routed (649 touched, 626 over new cells, 1 named by a round-1 violation), 76,401 held and put back unchanged; round 1 ended with 12 violations, round 2 with 0; no antenna violation | run 14 |
+| ECO stage time and memory, routed database to GDS | 4,559 s at 24.8 GB peak, against 8,943 s at 30.7 GB for release 1.1's whole detailed route on the same machine: half of it, **target of well under it missed** | run 14 |
+| Timing ECO stage on the ECO's database | -41.9/-0.3 ps before, 13 flavour swaps, +2.5/+0.2 ps after (release 1.1: +3.2/+0.1 ps) | run 14 |
+| `signoff run signoff/huila_sre_eco.toml --record` | **SIGNOFF FAIL**: `record` (only on the pending row of run 13, now removed); open: `electrical` (`port_buffers`: `mbist_mode` meets the new gate `eco_sat_217` with no buffer), `drc` (2 M3 corner spacing markers) and `routing` (76 markers between 56 pairs of nets, each one held and one routed); `frozen` (243 added, 71 removed, 4 resized, 0 moved, 1,292 nets rerouted), `equiv`, `lvs`, `slack`, `bench`, `mutants` (mutant 99 caught), `coverage`, `gatesim` and the rest pass | run 14 |
+| Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains), four-state, clock report, worst paths, `make saturation-sim`; each probe fails as it must | run 14 |
 | `make saturation-sim` | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
 | New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
 
 Open for release 1.2:
 
-- The slew miss: the patch drives the memory test start cancel's net (35
-  loads in three controllers over 125 um) from one `NOR2x1`, where release
-  1.1 had placement repair buffers that the patch removed with the cells
-  they served. `eco/patch.tcl` now (after run 13) puts such a net behind
-  a `BUFx12f` and one `BUFx4f` per group of at most 12 loads; on the
-  patched, placed database this removes the net's slew misses in a
-  placement estimate, but it has not been routed or signed off.
-- The DRC and routing markers: 50 corner spacing markers on M2 and M3
-  and 2 spacing markers on M4 in the DRC sample, and at least 256 corner
-  spacing and end-of-line markers between pairs of nets in `routing`, in
-  the region of the new cells, which the router did not report; 231 of
-  the 262 pairs that `routing` names are one held net and one routed net
-  (run 13 record), so the router did not keep these rules between its new
-  wires and the held nets' special wires, or saw special wires that differ
-  from the routed wires put back. Not yet traced; the held wires are given to the router as
-  special wires copied from the routed wire's path shapes, and a shape
-  that the copy misses (a patch rectangle, for one) would let a new wire
-  come too close.
+- `routing` and `drc`: 76 markers of corner spacing, end-of-line and
+  spacing, and 2 DRC markers, in the ECO's region, each between a routed
+  and a held net (run 14; 262 and 52 in run 13). 69 of the 76 lie at an
+  obstruction of the held net that the router ended with no violation
+  against: in one read with the router's checker, obstructions drawn
+  shape by shape hide a corner of the held net's merged outline (run 14
+  record), so obstructions from the merged outline are the next step; 7
+  lie at held shapes more than 0.3 um
+  from the new nets' guides, which got no obstruction. A violation
+  against an obstruction names no net, so the next round cannot route the
+  held net behind it.
+- `electrical`: the patch connects `eco_sat_217` to the port net of
+  `mbist_mode` beside its port buffer. `eco/patch.tcl` now connects it
+  behind the buffer (the patch stage alone puts it on the buffer's
+  output); not yet routed or signed off.
 - The ECO stage takes half of a full detailed route (above): each round
   runs pin access over every cell and three passes over every region of
-  the die, and the route took two rounds.
+  the die, and the route took two rounds. A repair pass after the route
+  with every net regular took 2,840 s to find violations alone (run 14).
 - Setup and hold are not all at least as good as release 1.1's (`make
-  worst-paths` on each database): `func`/`mbist` setup at SS +2.4 ps
-  against +3.2 ps (SRAM read of lane 3's descriptors to `put_data[63]`, a
-  path that the ECO does not change: its margin moved with the 48 flavour
-  swaps and the rerouted nets of the timing ECO stage, not traced further),
-  hold at FF 0.0 ps against +0.12 ps (`u_cfg.desc_low[21]` to lane 3's
-  descriptor SRAM input), setup at FF +243.9 ps against +271.6 ps (on the
-  memory test start path behind the unbuffered net); hold at SS +11.9 ps
-  as before. `signoff run` finds every mode and corner met.
+  worst-paths`): `func`/`mbist` setup at SS +2.5 ps against +3.2 ps (SRAM
+  read of lane 3's descriptors to `put_data[63]`, a path that the ECO does
+  not change; its margin moved with the 13 flavour swaps and the rerouted
+  nets, not traced further) and hold at SS +11.3 ps against +11.9 ps;
+  hold at FF is +0.2 ps against +0.12 ps, setup at FF +260.7 ps against
+  +271.6 ps. `signoff run` finds every mode and corner met.
 - No clean `make THREADS=8 signoff` from an empty build folder has run on
-  the route method of run 13 (about five hours on this machine).
+  the route method of run 14 (about five hours on this machine).
+  `runs/signoff.csv` holds run 14's figures for the ECO's configuration.
 - Mutant 109 of the release 1.2 draw (bank 2's sweep waits one or two
   cycles longer) survives the testbench runs of `signoff run`; the
   interface specification allows what the ports show of it (review table,
@@ -141,7 +146,7 @@ Open for release 1.2:
   counter) is caught by `+test=bank_counter_top` in the `reset` bench run:
   `signoff run signoff/huila_sre_eco.toml --only bench,mutants` passes
   bench, and mutants with 27 of 30 and 19 of 20 caught (survivors 4, 8,
-  26 and 109). The bad-packet counter, the list errors and eight of the
+  26 and 109), as in run 14. The bad-packet counter, the list errors and eight of the
   twelve bank counters reach 0xFFFF only in `make saturation-sim` (R22).
 - A one-edge low of `mbist_mode` within the 4 edges of a start is not
   tested, nor a start held high through `rst_n` (review table, R20, R23).
@@ -399,8 +404,9 @@ by hand at commit af7d6d8 in 193 s). At commit b6aa696 CI gave 8
 passed, 0 failed in 837 s, and at commit 0acebf9 (the ECO route that
 holds untouched nets) 8 passed, 0 failed in 838 s beside that ECO route
 running at eight threads, and at commit 65336cb (run 13's record, the
-buffered patch) 8 passed, 0 failed in 826 s, each in a fresh clone under
-`env -i` with an empty HOME.
+buffered patch) 8 passed, 0 failed in 826 s, and at commit 8c06cfd (run
+14's route) 8 passed, 0 failed in 1,002 s beside run 14's views and
+sign-off, each in a fresh clone under `env -i` with an empty HOME.
 
 Other targets:
 
