@@ -406,7 +406,9 @@ holds untouched nets) 8 passed, 0 failed in 838 s beside that ECO route
 running at eight threads, and at commit 65336cb (run 13's record, the
 buffered patch) 8 passed, 0 failed in 826 s, and at commit 8c06cfd (run
 14's route) 8 passed, 0 failed in 1,002 s beside run 14's views and
-sign-off, each in a fresh clone under `env -i` with an empty HOME.
+sign-off, and at commit 02b4d00 (the port buffer fix of the patch) 8
+passed, 0 failed in 892 s, each in a fresh clone under `env -i` with an
+empty HOME.
 
 Other targets:
 
