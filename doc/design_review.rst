@@ -332,8 +332,14 @@ failed on it.
      - The specification states the condition that the RTL implements:
        high at the 3rd and 4th edges.
      - ``+test=mbist_fault,mbist_cancel`` covers a fall that stays low,
-       from each of edges 0 to 5. A low of one edge is not tested.
-     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` in CI at 0b94810
+       from each of edges 0 to 5. ``+test=mbist_short_low``, added to the
+       same bench run, holds ``mbist_mode`` low at one of edges 1 to 4 alone
+       and requires the start to be taken at edges 1 and 2 and cancelled at
+       edges 3 and 4. Each start is ended by ``mbist_mode`` either before
+       any read or past the first background, whichever shows a value that
+       the other outcome cannot. Release 1.1 fails it at edge 4.
+     - ``bench`` of ``signoff run signoff/huila_sre_eco.toml`` on the
+       commit that added ``mbist_short_low``
    * - R21
      - ``mbist_done`` is the AND of the three controllers' done registers,
        against the rule that every port is registered.
@@ -370,8 +376,14 @@ failed on it.
      - minor
      - The specification states that the reset value counts as a low
        sample. This was so in release 1.1 too.
-     - Not tested.
-     - none
+     - ``+test=mbist_start_reset``, after ``mbist_fault`` in the bench run
+       of controller C's fault, holds ``mbist_start`` high through 8
+       cycles of ``rst_n`` in mid-run. ``mbist_done`` must rise exactly as
+       many edges after ``rst_n`` is sampled high as a whole run of
+       ``mbist_fault`` takes from a start taken at the 3rd of them, with
+       the fault on ``mbist_fail``.
+     - ``bench`` of ``signoff run`` on both configurations on the commit
+       that added ``mbist_start_reset``
    * - R24
      - The bad-bank counter takes up to four drops in one cycle, so at
        0xFFFC to 0xFFFF a plain compare with 0xFFFF before adding would let

@@ -8,9 +8,9 @@ diff -ru a/design.json b/design.json
 -                 "+test=contention", "+test=backpressure,lane_queue", "+test=config,base_update", "+test=reset",
 +                 "+test=contention", "+test=backpressure,lane_queue", "+test=config,base_update",
 +                 "+test=reset,bad_bank_top,bank_counter_top",
-                  "+test=mbist_fault,mbist_cancel +sram_fault=g_bank[1].u_bank.u_image.u_ram:0:0:1 +expect_fail=001",
+                  "+test=mbist_fault,mbist_cancel,mbist_short_low +sram_fault=g_bank[1].u_bank.u_image.u_ram:0:0:1 +expect_fail=001",
                   "+test=mbist_fault,mbist_abort +sram_fault=g_bank[5].u_bank.u_live.u_ram:127:63:0 +expect_fail=010",
-                  "+test=mbist_fault +sram_fault=g_lane[3].u_lane.u_desc.u_ram:255:127:1 +expect_fail=100"]
+                  "+test=mbist_fault,mbist_start_reset +sram_fault=g_lane[3].u_lane.u_desc.u_ram:255:127:1 +expect_fail=100"]
 diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
 --- a/tb/huila_sre_tb.sv
 +++ b/tb/huila_sre_tb.sv
@@ -59,7 +59,7 @@ diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
      end
      check_row(0, probe_row);
      check_status(8'h10);
-@@ -2571,6 +2571,258 @@
+@@ -2731,6 +2731,258 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -318,7 +318,7 @@ diff -ru a/tb/huila_sre_tb.sv b/tb/huila_sre_tb.sv
  
    // A run takes a comma-separated list of tests, each from its own reset
    initial begin
-@@ -2611,6 +2863,9 @@
+@@ -2773,6 +3025,9 @@
          "base_update": test_base_update();
          "lane_queue": test_lane_queue();
          "reset": test_reset();

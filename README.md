@@ -107,6 +107,7 @@ What ran, and what did not (run 14, at commit 8c06cfd;
 | Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains), four-state, clock report, worst paths, `make saturation-sim`; each probe fails as it must | run 14 |
 | `make saturation-sim` | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
 | New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
+| Tests `mbist_short_low` (a one-edge low of `mbist_mode` at each of the 4 edges of a start, R20) and `mbist_start_reset` (a start held high through `rst_n`, R23) | both pass on release 1.2; on release 1.1 `mbist_short_low` fails at the 4th edge as `mbist_cancel` does, in the same bench run and under the same `signoff/pending` row, and `mbist_start_reset` passes | `signoff run` on both configurations, `--only bench` |
 
 Open for release 1.2:
 
@@ -148,8 +149,6 @@ Open for release 1.2:
   bench, and mutants with 27 of 30 and 19 of 20 caught (survivors 4, 8,
   26 and 109), as in run 14. The bad-packet counter, the list errors and eight of the
   twelve bank counters reach 0xFFFF only in `make saturation-sim` (R22).
-- A one-edge low of `mbist_mode` within the 4 edges of a start is not
-  tested, nor a start held high through `rst_n` (review table, R20, R23).
 - The bench runs take 12.3 s together in that `signoff run`
   (`rtl_simulation_s`), against 11.6 s in `signoff run
   signoff/huila_sre_eco.toml --only bench` before `bank_counter_top`,
