@@ -291,9 +291,11 @@ $(ECO_BUILD)/5_1_patched.odb: $(ECO_BUILD)/5_1_patched.sha
 	@test -s $(ECO_BUILD)/reroute.txt
 
 # Detailed route of the patched nets only: every other net's wires are held
-# as fixed shapes while the router runs, and given back unchanged after it
+# as fixed shapes while the router runs, and given back unchanged after it;
+# then the router's check around the new wires, and repair rounds
 $(ECO_BUILD)/5_2_detail_route.sha: $(ECO_BUILD)/5_1_patched.sha FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/5_1_patched.sha eco/hold_wires.py eco/route.sh eco/route.tcl flow/settings.tcl \
+	@$(STAMP) $@ $(ECO_BUILD)/5_1_patched.sha eco/hold_wires.py eco/route.sh eco/route.tcl \
+	  eco/route_check.py eco/route_check.tcl flow/settings.tcl \
 	  constraints/huila_sre_flow.sdc $(SDC_COMMON)
 
 $(ECO_BUILD)/5_2_detail_route.odb: $(ECO_BUILD)/5_2_detail_route.sha | $(ECO_BUILD)/5_1_patched.odb

@@ -1219,17 +1219,31 @@ corner spacing and end-of-line keep-out rules of M2 to M5 between a
 routed wire and a special wire, which left 262 pairs of nets too close in
 run 13. It does apply them against obstructions, so every held shape
 within 0.3 um of a global route guide of a net to be routed is also given
-to the router as an obstruction on its layers (about 507,000 for this
+to the router as an obstruction on its layers (about 500,000 for this
 patch), and the obstructions are removed again with the copies. In run
 14 this took sign-off's routing markers from 262 to 76, all still between
-a new wire and a held one; why the router leaves those is open. A net
-with a wire on M1 or M2 over a new cell (widened by 0.1 um) is routed again
+a new wire and a held one, because obstructions drawn shape by shape do
+not give the checker the merged outline of the held net. A net with a
+wire on M1 or M2 over a new cell (widened by 0.1 um) is routed again
 too, since such a wire can cover the new cell's pins. If the router ends a
 round with violations, the held nets that they name are routed too in the
 next round, from the patched database again (three rounds at most, the
 last of 64 iterations). Antennas of the new wires are repaired within the
 same session. The copies are then dropped, the kept wires put back, and the
 step fails if any held net's routed wire is not exactly as it was.
+
+The route is therefore checked once the held nets are regular again. The
+router's own checker (``drt::check_drc``) reads the 20 um tiles that hold
+a shape of a routed net, with a margin of 1 um. On run 14's database it
+found every one of the 56 net pairs that sign-off's routing check reported.
+A repair round then routes the two nets of each marker between a routed
+net and another again, from the released database, with every other net
+held as before. A held net that it names gets its guides back from the
+patched database. The tiles around those nets are then read again, and
+the round is kept only if it leaves fewer markers than before it (three
+rounds at most). The router's own count does not decide this, since it
+can end on violations against an obstruction that the real outline does
+not have.
 
 Holding the wires is what makes the route an ECO. Run 12 showed why: the
 detailed router, given the patched database with all its wires, reread

@@ -1,6 +1,7 @@
 """Hold the routed wires of the nets that the ECO leaves alone, or give them back.
 
   hold_wires.py hold IN.odb OUT.odb PATCH REROUTE_LIST HELD_LIST ROUTED_LIST
+  hold_wires.py repair IN.odb OUT.odb GUIDE_DB REROUTE_LIST HELD_LIST ROUTED_LIST
   hold_wires.py release IN.odb OUT.odb HELD_LIST
 
 hold: the nets on REROUTE_LIST (the nets that the patch touched, and nets
@@ -27,6 +28,12 @@ keep-out violation between a routed wire and a special wire (run 13 left
 that lies within NEAR_GUIDE of a guide of a net to be routed is also given
 as an obstruction on its layers; the obstructions' first id and count go
 to HELD_LIST.obstructions.
+
+repair: as hold, on a routed and released database, for the nets on
+REROUTE_LIST only (the nets that the route check after a release names);
+no new cell is looked for. A listed net that lost its guides at an earlier
+hold gets them back from GUIDE_DB (the patched database, whose global route
+gave every net its guides).
 
 release: the held nets lose the copies and are regular nets again, with
 their kept routed wires put back, and the obstructions are removed. The
@@ -187,8 +194,37 @@ def over_new_cell(shapes, cells):
     return False
 
 
+def copy_guides(block, guide_path, names):
+    """Give each listed net without guides the guides of its namesake in guide_path."""
+    ref_db = odb.dbDatabase.create()
+    odb.read_db(ref_db, guide_path)
+    ref = ref_db.getChip().getBlock()
+    tech = block.getTech()
+    copied = 0
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None:
+            raise SystemExit(f"net {name} to route again is not in the database")
+        if net.getGuides():
+            continue
+        ref_net = ref.findNet(name)
+        guides = list(ref_net.getGuides()) if ref_net is not None else []
+        if not guides:
+            raise SystemExit(f"net {name} to route again has no guides here or in {guide_path}")
+        for guide in guides:
+            via_layer = guide.getViaLayer()
+            if via_layer is not None:
+                via_layer = tech.findLayer(via_layer.getName())
+            new = odb.dbGuide.create(net, tech.findLayer(guide.getLayer().getName()), via_layer,
+                                     guide.getBox(), guide.isCongested())
+            new.setIsConnectedToTerm(guide.isConnectedToTerm())
+            new.setIsJumper(guide.isJumper())
+        copied += 1
+    print(f"Guides copied for {copied} nets from {guide_path}")
+
+
 def hold(block, patch_path, reroute, held_path, routed_path):
-    cells = NewCells(block, patch_path)
+    cells = NewCells(block, patch_path) if patch_path else None
     held = []
     routed = []
     near = 0
@@ -205,7 +241,7 @@ def hold(block, patch_path, reroute, held_path, routed_path):
             continue
         shapes = wire_shapes(net)
         again = name in reroute
-        if not again and over_new_cell(shapes, cells):
+        if not again and cells is not None and over_new_cell(shapes, cells):
             again = True
             near += 1
         if again:
@@ -248,7 +284,9 @@ def hold(block, patch_path, reroute, held_path, routed_path):
     with open(routed_path, "w") as out:
         for name in sorted(routed):
             out.write(name + "\n")
-    print(f"New cells: {cells.count}; nets to route: {len(routed)} "
+    if cells is None and len(routed) != len(reroute):
+        raise SystemExit(f"{len(reroute)} nets listed to route again, {len(routed)} found with a routed wire")
+    print(f"New cells: {cells.count if cells else 'not looked for'}; nets to route: {len(routed)} "
           f"({len(reroute)} listed, {near} more with a wire over a new cell)")
     print(f"Held nets: {len(held)}, with {counts['rect']} wire shapes, "
           f"{counts['tech_via']} tech vias, {counts['block_via']} generated vias")
@@ -296,8 +334,12 @@ def release(block, held_path):
 
 
 def main(argv):
+    guide_path = None
     if len(argv) == 7 and argv[0] == "hold":
         _, src, dst, patch_path, reroute_path, held_path, routed_path = argv
+    elif len(argv) == 7 and argv[0] == "repair":
+        _, src, dst, guide_path, reroute_path, held_path, routed_path = argv
+        patch_path = None
     elif len(argv) == 4 and argv[0] == "release":
         _, src, dst, held_path = argv
     else:
@@ -305,9 +347,13 @@ def main(argv):
     db = odb.dbDatabase.create()
     odb.read_db(db, src)
     block = db.getChip().getBlock()
-    if argv[0] == "hold":
+    if argv[0] in ("hold", "repair"):
         with open(reroute_path) as f:
             reroute = set(line.strip() for line in f if line.strip())
+        if guide_path:
+            if not reroute:
+                raise SystemExit(f"no net listed in {reroute_path}")
+            copy_guides(block, guide_path, reroute)
         hold(block, patch_path, reroute, held_path, routed_path)
     else:
         release(block, held_path)
