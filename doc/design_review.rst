@@ -436,11 +436,16 @@ failed on it.
        itself). ``eco/hold_wires.py`` gives the router the held shapes
        near the new routes as obstructions too, since the router checks
        corner spacing against obstructions and not against special wires
-       (run 14: 76 routing and 2 DRC markers, against 262 and 52).
+       (run 14: 76 routing and 2 DRC markers, against 262 and 52). After
+       the release the router's checker reads the tiles around the new
+       wires with every net regular, and repair rounds route the nets of
+       each marker again (run 15: 92, 22, 7, then 2 markers). A start
+       driver that the patch loads past 12 pins is not buffered yet.
      - ``electrical``, ``drc`` and ``routing`` of ``signoff run
        signoff/huila_sre_eco.toml``
-     - slew and capacitance pass in run 14; ``port_buffers``, ``drc`` and
-       ``routing`` fail there and are listed in ``signoff/pending``
+     - run 15: ``port_buffers`` and ``drc`` pass; ``routing`` (2 markers)
+       and slew at SS on ``_012978_`` (17 loads, 0.3277 ns against
+       0.32 ns) fail and are listed in ``signoff/pending``
 
 Surviving mutants
 -----------------

@@ -15,17 +15,17 @@ release 1.1, and each names the run that made it. A few still name run 08,
 release 1.0's build, where they were not read again on run 11: the pin
 positions of the abstract, whose floorplan and view scripts have not
 changed since, and the contents of the keep-out. Release 1.2 (below) is
-not signed off yet; its views exist from run 14 but are not for use.
+not signed off yet; its views exist from run 15 but are not for use.
 
 Release 1.2
 -----------
 
 Release 1.2 is release 1.1 changed by an engineering change order on its
 routed database (*Plan of huila-sre*, section Engineering changes). Its
-ECO routed to the end in run 14 and its views were written, but it is not
-signed off (spacing markers between new and held wires, and the port
-``mbist_mode`` left without its input buffer); this section says what the
-top level will see change. That is
+ECO routed to the end in run 15 and its views were written, but it is not
+signed off (two spacing markers between new and held wires, and slew at
+the slow corner on one net that the patch loads with 14 new pins); this
+section says what the top level will see change. That is
 function only:
 
 - The 18 statistics counters of the status words stop at 0xFFFF and keep
@@ -41,9 +41,9 @@ The ECO's sign-off holds the ports, pins and their order, the outline,
 the placement of every existing cell and the clock tree to release 1.1's
 routed database, and it adds no flip-flop, so the scan chains, the supply
 grid, the SRAM placement and the port budgets stay as in release 1.1. In
-run 14 the patch added 243 cells (4 of them buffers) and removed 71, and
-sign-off's ``frozen`` check found no start cell moved, 4 resized (threshold
-flavour swaps of the timing ECO stage) and 1,292 nets rerouted; the ports, pins, abstract and
+run 15 the patch added 243 cells (4 of them buffers) and removed 71, and
+sign-off's ``frozen`` check found no start cell moved, 6 resized (threshold
+flavour swaps of the timing ECO stage) and 1,350 nets rerouted; the ports, pins, abstract and
 views passed the project's view checks (957 pins agree with the netlist).
 The views are written again from the ECO's database: the GDS, SPEF and
 netlists change, and the figures of the Liberty views may move where a

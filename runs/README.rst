@@ -172,3 +172,14 @@ slack at the slow corner in ``func`` and ``mbist``.
      - 2 markers in the sample
      - 194.40
      - 76,174
+   * - `15 <15_release_1_2_route_check.rst>`_
+     - b25ff7b and eco/rtl.patch
+     - 6
+     - release 1.2 ECO with the port buffer fix, the route check after the release and three repair rounds; SIGNOFF FAIL on drc (pending row left over, 0 markers), open on electrical (slew on one net) and routing (2 markers)
+     - +2.4
+     - 0
+     - +0.1 ps (FF)
+     - 0
+     - 0 in the sample
+     - 194.40
+     - 76,174

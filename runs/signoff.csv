@@ -32,10 +32,10 @@ huila_sre_eco,die_area_um2,38635.8
 huila_sre_eco,die_squareness_um,0
 huila_sre_eco,excepted_endpoints,0
 huila_sre_eco,exceptions,4
-huila_sre_eco,hold_slack_ns,0.000162
+huila_sre_eco,hold_slack_ns,7.8e-05
 huila_sre_eco,period_ns,1.25
-huila_sre_eco,power_mw,102.136
-huila_sre_eco,setup_slack_ns,0.00245
+huila_sre_eco,power_mw,102.137
+huila_sre_eco,setup_slack_ns,0.002386
 huila_sre_eco,synth_cells,72824
 huila_sre_eco,timed_endpoints,100901
-huila_sre_eco,wire_length_um,620479
+huila_sre_eco,wire_length_um,620488

@@ -18,13 +18,14 @@ from its commit.
 
 Release 1.2 (saturating statistics counters, as an ECO on release 1.1's
 routed database) is **not signed off**. Its ECO routes to the end, by
-holding every net that it leaves alone, and the ECO's database passes
-`frozen`, `equiv`, `lvs`, `slack`, `electrical` slew and capacitance and
-most other checks of `signoff run`. In run 14 `routing` still finds 76
-spacing markers and `drc` 2, each between a new wire and a held one, and
-the patch left the port `mbist_mode` without its input buffer, which the
-patch script now fixes but which has not been routed (section Release
-1.2).
+holding every net that it leaves alone, checks the new wires with the
+router's own checker once every net is regular again, and routes the
+nets of each marker again. In run 15 the ECO's database passes `frozen`,
+`equiv`, `lvs`, `slack`, `drc` (no marker) and most other checks of
+`signoff run`, and the port buffer of `mbist_mode` is back. `routing`
+still finds 2 corner spacing markers, and `electrical` finds slew at SS
+0.0077 ns over the limit on one net that the patch loads with 14 new
+pins (section Release 1.2).
 
 The RTL of the released database is frozen at commit b25ff7b; release 1.2
 changes it by the patch `eco/rtl.patch`, applied by `make` to a copy. The
@@ -41,7 +42,7 @@ The repository carries no tags; each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | 008cdc9 | 08 | first signed-off design | `git checkout 008cdc9`, then `make THREADS=8 signoff` |
 | 1.1 | 699eb4d | 11 | 1.0 with far fewer hold buffers | `git checkout 699eb4d`, then `make THREADS=8 signoff`; from any later commit, `make THREADS=8 build/huila_sre/final.odb` rebuilds the same database, because no flow stage has changed since |
-| 1.2 | not yet | 14 (not signed off) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff` rebuilds 1.1 and applies the ECO; it does not yet give SIGNOFF PASS |
+| 1.2 | not yet | 15 (not signed off) | 1.1 with saturating statistics counters and the memory test start cancel, as an ECO | `make THREADS=8 signoff` rebuilds 1.1 and applies the ECO; it does not yet give SIGNOFF PASS |
 
 Detailed routing takes eight threads and about 31 GB, so a rebuild must
 run alone on a machine of 48 GB. Since release 1.1 the flow scripts
@@ -81,10 +82,14 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   failing unless every one is exactly as it was. The router does not
   check corner spacing and end-of-line keep-out against special wires, but
   does against obstructions, so held shapes within 0.3 um of a new net's
-  guide are given as obstructions too (507,000 in run 14) and removed at
-  the release. Nets with an M1 or M2 wire over a new cell (626) are
+  guide are given as obstructions too (about 500,000) and removed at
+  the release. Nets with an M1 or M2 wire over a new cell (625) are
   routed again too, and a round that ends with violations routes the held
-  nets that they name in the next round.
+  nets that they name in the next round. After the release the router's
+  own checker reads the tiles around the new wires with every net regular
+  (`eco/route_check.py`), and up to three repair rounds route the nets of
+  each marker again with every other net held (run 15: 92, 22, 7 and
+  then 2 markers).
   Release 1.1's timing ECO and fill stages then run in
   `build/huila_sre_eco`.
 - `signoff/huila_sre_eco.toml` includes the locked limits unchanged, proves
@@ -93,53 +98,57 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   (`[frozen]`, with the 71 removed cells listed and their reason), and
   holds the cells added to 300 and the cells moved to none.
 
-What ran, and what did not (run 14, at commit 8c06cfd;
-`runs/14_release_1_2_eco.rst`):
+What ran, and what did not (run 15, at commit b1151a7 with the
+testbench of 2792cf4; `runs/15_release_1_2_route_check.rst`):
 
 | Check | Result | Where |
 |---|---|---|
 | Release 1.1 rebuilt by `make` from an empty build folder | same figures as run 11 at every stage: 1,101 and 512 hold buffers, 613,602 um of wire with 0 violations, the timing ECO from -6.2/-5.1 ps to +3.2/+0.1 ps with 7 swaps | run 12 |
-| ECO patch and its own check | 239 added and 4 buffers, 71 removed, 114 pins moved, equal at every register; `make eco-patch-bad` fails as it must | runs 12 to 14 |
-| ECO detailed route | 1,276 nets routed (649 touched, 626 over new cells, 1 named by a round-1 violation), 76,401 held and put back unchanged; round 1 ended with 12 violations, round 2 with 0; no antenna violation | run 14 |
-| ECO stage time and memory, routed database to GDS | 4,559 s at 24.8 GB peak, against 8,943 s at 30.7 GB for release 1.1's whole detailed route on the same machine: half of it, **target of well under it missed** | run 14 |
-| Timing ECO stage on the ECO's database | -41.9/-0.3 ps before, 13 flavour swaps, +2.5/+0.2 ps after (release 1.1: +3.2/+0.1 ps) | run 14 |
-| `signoff run signoff/huila_sre_eco.toml --record` | **SIGNOFF FAIL**: `record` (only on the pending row of run 13, now removed); open: `electrical` (`port_buffers`: `mbist_mode` meets the new gate `eco_sat_217` with no buffer), `drc` (2 M3 corner spacing markers) and `routing` (76 markers between 56 pairs of nets, each one held and one routed); `frozen` (243 added, 71 removed, 4 resized, 0 moved, 1,292 nets rerouted), `equiv`, `lvs`, `slack`, `bench`, `mutants` (mutant 99 caught), `coverage`, `gatesim` and the rest pass | run 14 |
-| Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains), four-state, clock report, worst paths, `make saturation-sim`; each probe fails as it must | run 14 |
-| `make saturation-sim` | SATURATION PASS (836 s at 890a24b; 1,251 s at af7d6d8, beside other jobs); with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | 890a24b and af7d6d8 |
+| ECO patch and its own check | 239 added and 4 buffers, 71 removed, 114 pins moved, equal at every register, 1 new load of `mbist_mode` placed behind its port buffer; `make eco-patch-bad` fails as it must | runs 12 to 15 |
+| ECO detailed route | 1,275 nets routed in two rounds (12 violations, then 0), 76,402 held and put back unchanged; the route check with every net regular found 92 markers, and three repair rounds of 122, 29 and 13 nets left 22, 7 and 2 | run 15 |
+| Route check against sign-off | on run 14's database its list of nets held both nets of each of the 56 pairs that sign-off's `routing` reported; in run 15 sign-off reports the same 2 markers that it left | runs 14 and 15 |
+| ECO stage time and memory, routed database to GDS | about 9,600 s at 24.6 GB peak (rounds 4,029 s, check and repair rounds 5,296 s), against 8,943 s at 30.7 GB for release 1.1's whole detailed route: **target of well under it missed** | run 15 |
+| Timing ECO stage on the ECO's database | -75.2/-0.3 ps before, 14 flavour swaps, +2.4/+0.1 ps after (release 1.1: +3.2/+0.1 ps) | run 15 |
+| `signoff run signoff/huila_sre_eco.toml --record` | **SIGNOFF FAIL**: `drc` only on its pending row, which found no marker and is removed; open: `routing` (2 M2 corner spacing markers, each between a held and a routed net) and `electrical` (slew at SS on the 17 loads of `_012978_`, worst 0.3277 ns against 0.32 ns); `port_buffers`, `frozen` (243 added, 71 removed, 6 resized, 0 moved, 1,350 nets rerouted), `equiv`, `lvs`, `slack`, `bench` (15 of 15), `mutants`, `coverage`, `gatesim` and the rest pass | run 15 |
+| Own checks on the ECO's database | all pass: floorplan, SLVT 6.24%, views and abstract, hold buffers 1,613, scan shift (16 chains), four-state, clock report, worst paths, `make saturation-sim`; each probe fails as it must | run 15 |
+| `make saturation-sim` | SATURATION PASS in run 15; with the release 1.1 RTL it fails with 20 failed checks, and with mutant 99 in the RTL with 12 | run 15, 890a24b and af7d6d8 |
 | New testbench run `mbist_cancel` on release 1.1's RTL | fails at the 4th edge (release 1.1 takes the start and clears `mbist_fail`); listed in `signoff/pending` for release 1.1 | `signoff run signoff/huila_sre.toml` |
 | Tests `mbist_short_low` (a one-edge low of `mbist_mode` at each of the 4 edges of a start, R20) and `mbist_start_reset` (a start held high through `rst_n`, R23) | both pass on release 1.2; on release 1.1 `mbist_short_low` fails at the 4th edge as `mbist_cancel` does, in the same bench run and under the same `signoff/pending` row, and `mbist_start_reset` passes | `signoff run` on both configurations, `--only bench` |
 
 Open for release 1.2:
 
-- `routing` and `drc`: 76 markers of corner spacing, end-of-line and
-  spacing, and 2 DRC markers, in the ECO's region, each between a routed
-  and a held net (run 14; 262 and 52 in run 13). 69 of the 76 lie at an
-  obstruction of the held net that the router ended with no violation
-  against: in one read with the router's checker, obstructions drawn
-  shape by shape hide a corner of the held net's merged outline (run 14
-  record), so obstructions from the merged outline are the next step; 7
-  lie at held shapes more than 0.3 um
-  from the new nets' guides, which got no obstruction. A violation
-  against an obstruction names no net, so the next round cannot route the
-  held net behind it.
-- `electrical`: the patch connects `eco_sat_217` to the port net of
-  `mbist_mode` beside its port buffer. `eco/patch.tcl` now connects it
-  behind the buffer (the patch stage alone puts it on the buffer's
-  output); not yet routed or signed off.
-- The ECO stage takes half of a full detailed route (above): each round
-  runs pin access over every cell and three passes over every region of
-  the die, and the route took two rounds. A repair pass after the route
-  with every net regular took 2,840 s to find violations alone (run 14).
+- `routing`: 2 M2 corner spacing markers, each between a held net and a
+  net routed again in the last repair round (run 15; 76 in run 14). The
+  router does not report corner spacing against the held nets while they
+  are special nets, even with their shapes drawn exactly (a probe on run
+  14's database), so the check after the release finds them, and three
+  repair rounds were not enough. A fourth round, or rounds until the
+  check finds none, is the next step.
+- `electrical`: slew at SS on `_012978_`, the QN of the bank 1 reset
+  register, to which the patch adds 14 loads (17 loads on 71 um, against
+  3 on 33 um in release 1.1; run 14 met it on its own route).
+  `eco/patch.tcl` buffers only the nets that a new cell drives, so a start
+  driver that the patch loads past 12 pins is the next fix.
+- The ECO stage takes longer than a full detailed route (above). Round 2
+  routes every net of round 1 again from the patched database for 12
+  violations, where a repair round would route only their nets, and the
+  first repair round spent about 10 minutes in each of its first two
+  iterations on 122 nets. Each router session also runs pin access over
+  every cell (about 5 minutes).
 - Setup and hold are not all at least as good as release 1.1's (`make
-  worst-paths`): `func`/`mbist` setup at SS +2.5 ps against +3.2 ps (SRAM
+  worst-paths`): `func`/`mbist` setup at SS +2.4 ps against +3.2 ps (SRAM
   read of lane 3's descriptors to `put_data[63]`, a path that the ECO does
-  not change; its margin moved with the 13 flavour swaps and the rerouted
-  nets, not traced further) and hold at SS +11.3 ps against +11.9 ps;
-  hold at FF is +0.2 ps against +0.12 ps, setup at FF +260.7 ps against
-  +271.6 ps. `signoff run` finds every mode and corner met.
-- No clean `make THREADS=8 signoff` from an empty build folder has run on
-  the route method of run 14 (about five hours on this machine).
-  `runs/signoff.csv` holds run 14's figures for the ECO's configuration.
+  not change; its margin moved with the 14 flavour swaps and the rerouted
+  nets, not traced further) and hold at FF +0.08 ps against +0.12 ps
+  (`u_cfg.desc_low[21]` into lane 3's descriptor SRAM); hold at SS is
+  +11.7 ps against +11.9 ps, setup at FF +257.6 ps against +271.6 ps.
+  `signoff run` finds every mode and corner met.
+- Run 15's route was stopped twice in its first repair round and resumed
+  by hand at its check (`ECO_ROUTE_START_ROUND=check`) with the committed
+  scripts, after the route stage's stamp was renewed. No clean `make
+  THREADS=8 signoff` from an empty build folder has run on this route
+  method (about six hours on this machine). `runs/signoff.csv` holds run
+  15's figures for the ECO's configuration.
 - Mutant 109 of the release 1.2 draw (bank 2's sweep waits one or two
   cycles longer) survives the testbench runs of `signoff run`; the
   interface specification allows what the ports show of it (review table,
@@ -406,8 +415,9 @@ running at eight threads, and at commit 65336cb (run 13's record, the
 buffered patch) 8 passed, 0 failed in 826 s, and at commit 8c06cfd (run
 14's route) 8 passed, 0 failed in 1,002 s beside run 14's views and
 sign-off, and at commit 02b4d00 (the port buffer fix of the patch) 8
-passed, 0 failed in 892 s, each in a fresh clone under `env -i` with an
-empty HOME.
+passed, 0 failed in 892 s, and at commit b1151a7 (the route check and
+repair rounds) 8 passed, 0 failed in 923 s beside run 15's route, each in
+a fresh clone under `env -i` with an empty HOME.
 
 Other targets:
 
