@@ -1203,7 +1203,10 @@ places each new cell near the pins it connects with every existing cell
 locked, legalizes only the new cells, puts a net that a new cell drives
 with more than 12 loads behind a strong buffer and one buffer per group
 of at most 12 loads (legalized the same way; added after run 13, whose
-ECO left such a net 240 ps over the slew limit), connects a new load of
+ECO left such a net 240 ps over the slew limit), puts the new loads of a
+start driver that the patch takes past 12 loads behind one buffer per 12
+(added after run 15, whose bank 1 reset register's QN missed the slew
+limit with 14 new loads), connects a new load of
 an input port behind the port's buffer (added after run 14, whose patch
 put a gate on ``mbist_mode`` itself), removes the wires of the
 nets that the edits touch and global routes those nets again
@@ -1240,8 +1243,8 @@ A repair round then routes the two nets of each marker between a routed
 net and another again, from the released database, with every other net
 held as before. A held net that it names gets its guides back from the
 patched database. The tiles around those nets are then read again, and
-the round is kept only if it leaves fewer markers than before it (three
-rounds at most). The router's own count does not decide this, since it
+the round is kept only if it leaves fewer markers than before it (five
+rounds at most, since run 15's three left 2 markers). The router's own count does not decide this, since it
 can end on violations against an obstruction that the real outline does
 not have.
 

@@ -188,8 +188,12 @@ check_placement -verbose
 # touched net that a new cell drives with more than max_fanout loads keeps
 # its driver, which drives one strong buffer beside it; that buffer drives
 # one buffer per group of at most max_fanout loads, the groups taken in
-# order of position, each at the centre of its loads. The buffers are
-# legalized with every other cell held.
+# order of position, each at the centre of its loads. A start cell's net
+# that the patch takes past max_fanout loads keeps its start loads, and its
+# new loads go behind one buffer per group of at most max_fanout: in run 15
+# the bank 1 reset register's QN got 14 new loads and missed the slew limit
+# at SS (0.328 ns against 0.32 ns). The buffers are legalized with every
+# other cell held.
 set max_fanout 12
 set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set group_master [$db findMaster BUFx4f_ASAP7_75t_R]
@@ -225,7 +229,37 @@ foreach name [lsort [dict keys $touched]] {
     }
   }
   set count [llength $sinks]
-  if {$count <= $max_fanout || $driver eq "NULL" || ![dict exists $new_names [$driver getName]]} continue
+  if {$count <= $max_fanout || $driver eq "NULL"} continue
+
+  # Put the new loads of a start driver behind buffers
+  if {![dict exists $new_names [$driver getName]]} {
+    if {$new_loads == 0} continue
+    set new_sinks {}
+    foreach sink $sinks {
+      if {[dict exists $new_names [[[lindex $sink 2] getInst] getName]]} { lappend new_sinks $sink }
+    }
+    set groups [expr {($new_loads + $max_fanout - 1) / $max_fanout}]
+    set size [expr {($new_loads + $groups - 1) / $groups}]
+    set new_sinks [lsort -integer -index 0 [lsort -integer -index 1 $new_sinks]]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $new_sinks [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set xs 0
+      set ys 0
+      foreach sink $group {
+        lassign $sink x y
+        incr xs $x
+        incr ys $y
+      }
+      set out [new_buffer $group_master $net [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    puts "Net $name: $count loads of a start driver, its $new_loads new loads put behind $groups buffers"
+    continue
+  }
   lassign [$driver getLocation] x y
   set root [new_buffer $root_master $net $x $y]
   set groups [expr {($count + $max_fanout - 1) / $max_fanout}]

@@ -19,7 +19,7 @@
 # router can end on violations against the obstructions, which are not the
 # held nets' real outline. A round is kept if the check finds fewer markers
 # than before it, else it is dropped and the repair stops; up to
-# ECO_ROUTE_REPAIRS rounds (3). Markers left are printed and left to
+# ECO_ROUTE_REPAIRS rounds (5). Markers left are printed and left to
 # sign-off.
 # ECO_ROUTE_START_ROUND=N resumes at round N from the previous round's
 # violation report, held list and route list, where a run was stopped;
@@ -28,7 +28,7 @@ set -euo pipefail
 build=$1
 threads=$2
 rounds=3
-repairs=${ECO_ROUTE_REPAIRS:-3}
+repairs=${ECO_ROUTE_REPAIRS:-5}
 start=${ECO_ROUTE_START_ROUND:-1}
 timed() { /usr/bin/time -f "elapsed %e s, peak %M KB" "$@"; }
 logs=$build/logs

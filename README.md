@@ -87,9 +87,9 @@ release 1.1 unchanged (*Plan of huila-sre*, section Engineering changes):
   routed again too, and a round that ends with violations routes the held
   nets that they name in the next round. After the release the router's
   own checker reads the tiles around the new wires with every net regular
-  (`eco/route_check.py`), and up to three repair rounds route the nets of
-  each marker again with every other net held (run 15: 92, 22, 7 and
-  then 2 markers).
+  (`eco/route_check.py`), and up to five repair rounds route the nets of
+  each marker again with every other net held (run 15, with three: 92,
+  22, 7 and then 2 markers).
   Release 1.1's timing ECO and fill stages then run in
   `build/huila_sre_eco`.
 - `signoff/huila_sre_eco.toml` includes the locked limits unchanged, proves
@@ -122,13 +122,16 @@ Open for release 1.2:
   router does not report corner spacing against the held nets while they
   are special nets, even with their shapes drawn exactly (a probe on run
   14's database), so the check after the release finds them, and three
-  repair rounds were not enough. A fourth round, or rounds until the
-  check finds none, is the next step.
+  repair rounds were not enough. `eco/route.sh` now allows five; that
+  has not been run.
 - `electrical`: slew at SS on `_012978_`, the QN of the bank 1 reset
   register, to which the patch adds 14 loads (17 loads on 71 um, against
   3 on 33 um in release 1.1; run 14 met it on its own route).
-  `eco/patch.tcl` buffers only the nets that a new cell drives, so a start
-  driver that the patch loads past 12 pins is the next fix.
+  `eco/patch.tcl` now puts the new loads of a start driver that the patch
+  takes past 12 loads behind one buffer per 12. The patch stage alone on
+  release 1.1's database gives `_012978_` and `_047422_` two buffers each
+  (8 buffers in all, 247 cells added); that has not been routed or signed
+  off.
 - The ECO stage takes longer than a full detailed route (above). Round 2
   routes every net of round 1 again from the patched database for 12
   violations, where a repair round would route only their nets, and the
