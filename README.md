@@ -419,8 +419,9 @@ buffered patch) 8 passed, 0 failed in 826 s, and at commit 8c06cfd (run
 14's route) 8 passed, 0 failed in 1,002 s beside run 14's views and
 sign-off, and at commit 02b4d00 (the port buffer fix of the patch) 8
 passed, 0 failed in 892 s, and at commit b1151a7 (the route check and
-repair rounds) 8 passed, 0 failed in 923 s beside run 15's route, each in
-a fresh clone under `env -i` with an empty HOME.
+repair rounds) 8 passed, 0 failed in 923 s beside run 15's route, and at
+commit 062eb2e (the buffered start drivers) 8 passed, 0 failed in 864 s,
+each in a fresh clone under `env -i` with an empty HOME.
 
 Other targets:
 
