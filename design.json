@@ -26,9 +26,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=restart", "+test=mbist", "+test=generations",
+    "plusargs": ["+test=workload", "+test=latency,restart", "+test=mbist", "+test=generations",
                  "+test=contention", "+test=backpressure,lane_queue", "+test=config,base_update", "+test=reset",
-                 "+test=mbist_fault,mbist_cancel,mbist_short_low +sram_fault=g_bank[1].u_bank.u_image.u_ram:0:0:1 +expect_fail=001",
+                 "+test=mbist_fault +sram_fault=g_bank[1].u_bank.u_image.u_ram:0:0:1 +expect_fail=001",
+                 "+test=mbist_fault,mbist_cancel,mbist_short_low +sram_fault=g_bank[4].u_bank.u_image.u_ram:64:31:0 +expect_fail=010",
                  "+test=mbist_fault,mbist_abort +sram_fault=g_bank[5].u_bank.u_live.u_ram:127:63:0 +expect_fail=010",
                  "+test=mbist_fault,mbist_start_reset +sram_fault=g_lane[3].u_lane.u_desc.u_ram:255:127:1 +expect_fail=100"]
   },

@@ -308,8 +308,9 @@ The integration guide at that commit describes its hand-off views.
 
 The testbench figures come from a Verilator build of the committed tree;
 mutants and coverage from `signoff run` in run 11. `signoff/pending` lists
-the `mbist_cancel` miss of release 1.1 (three rows: its bench run, its
-gate simulations and the mutants check that needs every run to pass). These are open:
+the `mbist_cancel` miss of release 1.1 (four rows: its bench run, its
+gate simulations, and the mutants and coverage checks, which need every
+run to pass). These are open:
 
 - The estimate of 50,000 cells did not hold. At six banks, the fewest that
   the specification accepts, synthesis gives 72,742 cells, and the plan
@@ -391,37 +392,20 @@ The project needs these tools on the PATH:
 
 The test command, which `.ci/run` calls:
 
-    signoff run signoff/huila_sre.toml --only lock,design,bench,mutants,coverage
+    signoff run signoff/huila_sre_eco.toml --only lock,design,bench,mutants,coverage
 
-`.ci/run` also runs the flow through scan stitching with its checks, the
-early sign-off on that database and the floorplan checks with their faulty
-inputs. At commit 2f7de41 it passed all six steps in 421 s with an empty
-HOME, at commit fc3c381 it passed all six again, run in a fresh clone
-beside a flow build, at commit fa58873, after release 1.0, it passed
-all six in 534 s in a fresh clone with an empty HOME, and at commit
-5eceaa5, with the scan chains by clock gate, all six in 692 s in a fresh
-clone with an empty HOME, beside a detailed route, and at commit 699eb4d,
-release 1.1, all six in 710 s in a fresh clone under `env -i` with an
-empty HOME. Since release 1.2's patches, CI also applies them and runs `signoff
-run signoff/huila_sre_eco.toml --only lock,design,bench,mutants`. At
-commit 0b94810, in a fresh clone under `env -i` with an empty HOME, it
-gave 7 passed and 1 failed in 848 s: the release 1.2 checks passed (15 of
-15 bench runs), and on the base configuration `coverage` failed, because
-coverage is taken only when every bench run passes and the `mbist_cancel`
-run fails on release 1.1. `signoff/pending` now lists that item with the
-other rows of the same miss; with it, the base function checks give
-SIGNOFF PARTIAL with bench, coverage and mutants open, and exit 0 (run
-by hand at commit af7d6d8 in 193 s). At commit b6aa696 CI gave 8
-passed, 0 failed in 837 s, and at commit 0acebf9 (the ECO route that
-holds untouched nets) 8 passed, 0 failed in 838 s beside that ECO route
-running at eight threads, and at commit 65336cb (run 13's record, the
-buffered patch) 8 passed, 0 failed in 826 s, and at commit 8c06cfd (run
-14's route) 8 passed, 0 failed in 1,002 s beside run 14's views and
-sign-off, and at commit 02b4d00 (the port buffer fix of the patch) 8
-passed, 0 failed in 892 s, and at commit b1151a7 (the route check and
-repair rounds) 8 passed, 0 failed in 923 s beside run 15's route, and at
-commit 062eb2e (the buffered start drivers) 8 passed, 0 failed in 864 s,
-each in a fresh clone under `env -i` with an empty HOME.
+`.ci/run` applies the release 1.2 patches (`make eco-src`) and runs that
+command on release 1.2's configuration, so that a landing fails CI when
+a bench run, the mutants or coverage fall short. Beside it, it runs
+`signoff run signoff/huila_sre.toml --only
+lock,design,bench,mutants,coverage` on release 1.1's configuration, the
+flow through scan stitching with its checks, the early sign-off on that
+database and the floorplan checks with their faulty inputs. On release
+1.1 the bench run of `mbist_cancel` and `mbist_short_low` fails (its
+listed memory test start miss), so `bench`, `mutants` and `coverage`
+there stay open on their `signoff/pending` rows and that step gives
+SIGNOFF PARTIAL with exit 0; every other run of release 1.1, controller
+A's fault run among them, must pass.
 
 Other targets:
 
