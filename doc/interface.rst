@@ -315,7 +315,8 @@ as follows. Edge 0 is the edge at which the event is accepted.
    * - 7
      - Rebound put in the put register, ``putL_valid`` high
 
-The bound is 10 edges.
+The bound is 10 edges. Under load, contention only adds edges: no put is
+valid before edge 7 of its event.
 
 Iterations
 ----------
@@ -336,6 +337,9 @@ Each named bank then restarts:
    fire-pending set. Such fires are sent after the sweep.
 
 The sweep takes exactly 128 cycles from its first to its last row write.
+For a bank that is idle when its START header is accepted, the sweep
+writes row 0 at the 7th edge after the edge that accepts the header and
+row 127 at the 134th.
 Events for a bank that is restarting wait in its queues and then stall their
 ports, so a restart of some banks slows events for the others. A restart of
 every bank at once is the normal case.
@@ -355,12 +359,15 @@ whose contents are undefined after reset. Fires, queued events, waiting
 packets and puts not yet taken are lost.
 
 After reset every bank runs a clearing sweep. It writes every live row with
-generation 0, the fired bit set, and count, parked sum and threshold zero.
+generation 0, the fired bit set, and every other field zero.
 The bank generation is 0. The event ports are not ready until every bank
 has cleared, which takes no more than 140 cycles after ``rst_n`` is sampled
 high. The configuration port is ready no more than 8 cycles after
 ``rst_n`` is sampled high, and a START waits for the clearing sweep to end.
-The first START then brings each named bank to generation 1.
+The first START then brings each named bank to generation 1. IMAGE, DESC,
+BASE and STATUS packets are executed during the clearing sweep, and the
+reply to a ROW packet waits until the sweep has ended and shows the
+cleared row.
 
 While reset holds, ``evP_ready``, ``putL_valid``, ``cfg_ready``,
 ``sts_valid``, ``mbist_done`` and ``mbist_fail`` are low, and no port takes a
@@ -380,40 +387,42 @@ descriptors and bases are undefined after a memory test run, and you load
 them again.
 
 With ``mbist_mode`` high, a rising ``mbist_start`` (sampled low, then high)
-starts a run of all three controllers. Controller A tests the live and image
-SRAMs of banks 0 to 2, controller B those of banks 3 to 5, and controller C
-the four descriptor SRAMs. Each runs March C- at speed on its SRAMs in
-parallel, with a solid and an alternating data background. ``mbist_done``
-rises when all three have finished, within 49,999 cycles of the start, and
-stays high until the next start or until ``mbist_mode`` falls. A start
-during a run begins the run again. ``mbist_fail`` bit A, B or C (0, 1, 2) is
-high with ``mbist_done`` if that controller saw any read mismatch, and keeps
-its value until the next start or ``rst_n``, also after ``mbist_mode``
-falls. ``rst_n`` resets the controllers.
+starts a run of all three controllers. Controller A tests the live and
+image SRAMs of banks 0 to 2, controller B those of banks 3 to 5, and
+controller C the four descriptor SRAMs. Each runs March C- at speed on its
+SRAMs in parallel, with a solid and an alternating data background.
+``mbist_done`` rises when all three have finished, within 49,999 cycles of
+the start, and stays high until the next start. From the second clock edge
+that samples ``mbist_mode`` low, ``mbist_done`` is low, after a finished
+run as after one that the fall ends. A start during a run begins the run
+again. ``mbist_fail`` bit A, B or C (0, 1, 2) is high with ``mbist_done``
+if that controller saw any read mismatch, and keeps its value until the
+next start or ``rst_n``, also after ``mbist_mode`` falls. ``rst_n`` resets
+the controllers.
 
 The order of the two backgrounds is not specified, and a controller may run
 either first. March C- finds the same faults in either order, and the ports
 show only the result of both backgrounds together.
 
 A fall of ``mbist_mode`` during a run ends the run without ``mbist_done``.
-From the second clock edge that samples ``mbist_mode`` low, ``mbist_done``
-is low and ``mbist_fail`` shows the mismatches of the reads compared up to
-that edge. Both keep these values until the next start or ``rst_n``, also
-while the engine is back in functional operation. Reads still in flight at
-that edge are dropped, so a mismatch in them never shows.
+From the edge at which ``mbist_done`` is low (above), ``mbist_fail`` shows
+the mismatches of the reads compared up to that edge. Both keep these
+values until the next start or ``rst_n``, also while the engine is back in
+functional operation. Reads still in flight at that edge are dropped, so a
+mismatch in them never shows.
 
 A start reaches the controllers 4 edges after it is sampled, and is taken
 only if ``mbist_mode`` is sampled high at the 3rd and the 4th of those
-edges. A start that is not taken leaves ``mbist_done`` low and
-``mbist_fail`` at the value of the run before. So if ``mbist_mode`` falls
-within those 4 edges and stays low, the start is not taken. Release 1.1 and
-earlier take the start when ``mbist_mode`` is first sampled low at the 4th
-edge, and then end the run at once with ``mbist_fail`` cleared. From
-release 1.2 the mode pin itself gates the start at that edge, so the pin is
-timed to the controllers' sequencer registers as well as to its own sample
-registers. The reset value of the start sample counts as a low sample, so a
-start held high through ``rst_n`` is taken 3 edges after ``rst_n`` is
-sampled high.
+edges. This holds also for a start sampled before ``mbist_mode`` rises. A
+start that is not taken leaves ``mbist_done`` low and ``mbist_fail`` at the
+value of the run before. So if ``mbist_mode`` falls within those 4 edges
+and stays low, the start is not taken. Release 1.1 and earlier take the
+start when ``mbist_mode`` is first sampled low at the 4th edge, and then
+end the run at once with ``mbist_fail`` cleared. From release 1.2 the mode
+pin itself gates the start at that edge, so the pin is timed to the
+controllers' sequencer registers as well as to its own sample registers.
+The reset value of the start sample counts as a low sample, so a start held
+high through ``rst_n`` is taken 3 edges after ``rst_n`` is sampled high.
 
 Configuration stream
 --------------------
@@ -445,7 +454,8 @@ completed, so ``cfg_ready`` may stay low for some cycles.
      - BASE
      - slot 36:32
      - 1: the base address
-     - Writes the base register
+     - Writes the base register. The packet completes once the register
+       has been written
    * - 4
      - START
      - bank mask 15:0
@@ -496,6 +506,11 @@ Where requests meet
    * - An event for a bank that is restarting
      - Waits in the bank's queue and is applied after the sweep, against the
        restored row
+   * - Events around a START
+     - An event accepted before the START header is applied before the
+       sweep if its bank has taken it from its queue, else after it, where
+       an event of the old generation counts as stale. Which side of the
+       sweep an event accepted near the header falls on is free
    * - An IMAGE write to a bank with a restart requested or sweeping
      - Waits until that sweep has ended, so it applies to the next restart
    * - An IMAGE write to a row during its iteration
@@ -503,14 +518,14 @@ Where requests meet
    * - A DESC write to a lane
      - The lane takes no further fire until every list already in its queue
        has been walked, then the write takes effect. A fire still in a bank
-       or on the spine when the packet is accepted may be walked before or
-       after the write
+       or on the spine when the packet's last data word is accepted may be
+       walked before or after the write
    * - A BASE write
      - Every fire made before the header is accepted, queued, waiting or
        being walked, takes the old value. Every fire made by an event
-       accepted after the last data word takes the new value. A fire made by
-       an event already in the engine when the packet arrives may take
-       either. Fires made while the write waits are held, then sent after it
+       accepted after the last data word takes the new value. A fire made
+       by any other event may take either value. Fires made while the write
+       waits are held, then sent after it
    * - START for a bank that is already restarting
      - The packet waits until that bank's sweep has ended
    * - START with fires waiting or queued for a blocked lane
@@ -550,7 +565,8 @@ any value.
      - A clearing sweep is running
    * - 0x00
      - 17
-     - A BASE write is waiting
+     - A BASE write is waiting. Reads 0 in every reply, since a BASE
+       packet completes only once its register has been written
    * - 0x00
      - 31:24
      - ``NUM_BANKS``

@@ -482,7 +482,7 @@ Modes
      - 1.25 ns
      - 0
      - 0
-     - Normal operation and scan capture
+     - Normal operation
    * - ``mbist``
      - 1.25 ns
      - 0
@@ -490,15 +490,17 @@ Modes
      - Memory test at speed
    * - ``shift``
      - 10 ns
-     - 1
-     - 0
-     - Scan shift
+     - 1 in shift, 0 in capture
+     - free
+     - Scan shift and capture
 
-Each mode has its own SDC with this case analysis. The ``mbist_mode``
-column is held on the register that selects the SRAM test muxes
-(``mbist_select``), not on the pin, so the pin's paths to the memory test
-controllers stay timed in ``func`` and ``mbist``, and ``shift`` holds only
-``scan_en``. Setup and hold are met at SS (0.63 V, 100 C) and at FF. Every mode uses 35 ps of setup and
+Each mode has its own SDC. Those of ``func`` and ``mbist`` set this case
+analysis, with the ``mbist_mode`` column held on the register that selects
+the SRAM test muxes (``mbist_select``), not on the pin, so the pin's paths
+to the memory test controllers stay timed. The ``shift`` SDC sets no case
+analysis: ``scan_en`` and the memory test select stay free, and shift,
+capture and the paths from ``scan_en`` are timed at the 10 ns test clock.
+Setup and hold are met at SS (0.63 V, 100 C) and at FF. Every mode uses 35 ps of setup and
 8 ps of hold uncertainty and 5% OCV, and the SRAM arcs get 10% because
 the macros have only a typical view. The implementation SDC leaves
 ``scan_en`` and ``mbist_mode`` free, so shift and test paths get the same
