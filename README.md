@@ -405,7 +405,9 @@ database and the floorplan checks with their faulty inputs. On release
 listed memory test start miss), so `bench`, `mutants` and `coverage`
 there stay open on their `signoff/pending` rows and that step gives
 SIGNOFF PARTIAL with exit 0; every other run of release 1.1, controller
-A's fault run among them, must pass.
+A's fault run among them, must pass. At commit cc678b2, in a fresh clone
+under `env -i` with an empty HOME and beside a flow build, CI gave 8
+passed, 0 failed in 728 s.
 
 Other targets:
 
